@@ -229,10 +229,11 @@ Frame numbers compare modulo 2^32: H is ahead of E when (H - E) mod 2^32 lies in
    * - H ahead of E otherwise
      - The packet is dropped.
 
-A single corrupted frame number therefore costs at most two packets, and never stops a stream for longer than that. Each dropped
-packet after the first ``tlast`` and each frame closed as empty counts in ``PACKET_ERRORS`` of its stream. A dropped packet sets
-the ``DROPPED`` flag of the trailer of the stream's expected frame (the start frame for drops before the start), and a frame closed
-as empty sets the ``EMPTY`` flag of its own trailer.
+A single corrupted frame number therefore costs at most two packets. Packets dropped while a stream looks for its first frame
+are part of the start-up and are not counted. Every later dropped packet, those of a stream catching up to the start frame
+included, and each frame closed as empty count in ``PACKET_ERRORS`` of the stream. A dropped packet sets the ``DROPPED`` flag of
+the trailer of the frame that the stream expects at that moment (the start frame while it catches up), and a frame closed as empty
+sets the ``EMPTY`` flag of its own trailer. A confirmed jump closes every skipped frame one by one, each with its own trailer.
 
 Admission and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,7 +426,9 @@ request with its station number decremented by one, and forwards responses uncha
 station number 0 and the response flag set. A message to a station number above 4 comes back with the response flag clear and its
 station number decremented by 5.
 
-A write to a read-only or reserved address changes nothing. Reserved addresses read as zero.
+A write to a read-only or reserved address changes nothing. Reserved addresses, and the bits of a register that its table
+does not list, read as zero. A response keeps the write bit, the address and, for a message that no station serviced, the data of
+its request. A message that arrives with its response flag already set passes every station unchanged.
 
 Top registers (station 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,8 +535,9 @@ Where requests meet
    * - Case
      - Outcome
    * - A ring write to a mask register while candidates are in flight
-     - The order is free at register granularity. Each candidate sees the old or the new value of each register, never a mix of
-       bits of one register, but a candidate can see one register new and another old. Change masks with ``ENABLE`` off, or
+     - The order is free at field granularity. Each candidate sees the old or the new value of each field, never a mix of bits
+       of one field, but a candidate can see one field new and another old, also within one register (``MIN_MULT`` is compared
+       two cycles after ``LOW`` and ``HIGH``). Change masks with ``ENABLE`` off, or
        accept this for the candidates in flight. Frames admitted after the write's response has left ``ring_out`` see the new
        values.
    * - A write of ``MASK_CFG`` g while mask g fires

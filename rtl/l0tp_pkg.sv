@@ -39,6 +39,7 @@ package l0tp_pkg;
   // request stream
   localparam int REQ_W = 64;
   localparam int CHUNK_BEATS = 32;
+  localparam int REQ_FIFO_DEPTH = 16;
 
   // configuration ring
   localparam int RING_BYTES = 7;

@@ -63,8 +63,6 @@ module mask_eval
 
   logic [MASKS_PER_PART-1:0][NUM_DET-1:0]                detector_pass;
   // verilator lint_off UNUSEDSIGNAL
-  // The multiplicity sums are registered for the upper multiplicity cut,
-  // which compares them in the output station.
   logic [MASKS_PER_PART-1:0][NUM_DET-1:0][COUNT_W-1:0]   mult_sum;
   // verilator lint_on UNUSEDSIGNAL
 

@@ -1,0 +1,96 @@
+{
+ "top": "l0tp_top",
+ "files": [
+  "rtl/l0tp_pkg.sv",
+  "rtl/l0tp_clock_gate.sv",
+  "rtl/ring_station.sv",
+  "rtl/mask_eval_reg.sv",
+  "rtl/mask_eval_regs.sv",
+  "rtl/mask_eval_input.sv",
+  "rtl/mask_eval_detector.sv",
+  "rtl/mask_eval.sv",
+  "rtl/l0tp_sync.sv",
+  "rtl/l0tp_reset_sync.sv",
+  "rtl/l0tp_sram.sv",
+  "rtl/prim_ingress.sv",
+  "rtl/frame_ctrl.sv",
+  "rtl/ref_queue.sv",
+  "rtl/cand_builder.sv",
+  "rtl/req_resolver_tokens.sv",
+  "rtl/req_resolver_downscale.sv",
+  "rtl/req_resolver.sv",
+  "rtl/req_output.sv",
+  "rtl/ring_if_collector.sv",
+  "rtl/ring_if_serializer.sv",
+  "rtl/ring_if_master.sv",
+  "rtl/ring_if.sv",
+  "rtl/top_regs.sv",
+  "rtl/l0tp_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 9.62,
+   "target_ns": 9.62
+  },
+  {
+   "port": "ring_clk",
+   "period_ns": 50.0,
+   "target_ns": 50.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "ring_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "l0tp_tb",
+  "files": [
+   "tb/files.f"
+  ],
+  "inc": [
+   "tb"
+  ],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/l0tp_model.py",
+ "macros": [
+  {
+   "name": "sky130_sram_2kbyte_1rw1r_32x512_8",
+   "model": "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+  }
+ ],
+ "platform": "sky130hd",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/l0tp_top.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Open Logic, olo_base_chunker, section Description"
+  ]
+ }
+}
