@@ -1,0 +1,125 @@
+# Mask evaluation placement
+
+source flow/common/platform.tcl
+source flow/mask_eval/settings.tcl
+set build $::env(BUILD_DIR)
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_liberty $cell_lib($slow_corner)
+read_db $build/scan.odb
+read_sdc constraints/mask_eval.func.sdc
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -]
+
+# Keep the tie cells apart from their neighbours
+# A tie cell that abuts some cells breaks the kit's npc.2 spacing rule.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Buffer the ports
+# Every port that switches gets a buffer of its own at the pin, so that the
+# top sees one known load and the partition one known driver. buffer_ports
+# leaves out scan_en, which is under case analysis, so it is buffered by
+# hand; scan_in and scan_out get theirs when the chain is stitched.
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [get_ports $scan_enable]] \
+  -buffer_name scan_en_buffer -net_name scan_en_drive
+
+# Keep the port buffers through placement and repair
+# Setup repair would otherwise turn some of them into inverters or remove
+# them. Timing-driven placement replaces even these, so it places for timing
+# here but leaves sizing and buffering to the repair steps below.
+lassign [lindex $scan_chains 0] scan_in scan_out
+set port_buffers {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  if {[get_name $port] in [list $scan_in $scan_out]} continue
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    lappend port_buffers [get_cells -of_objects $pin]
+  }
+}
+set_dont_touch $port_buffers
+
+# Place for timing
+global_placement -timing_driven -density uniform -keep_resize_below_overflow 0
+
+# Stitch the scan chain by location
+# The flip-flops are taken in vertical bands from west to east, down the
+# first band and up the next, so that the chain starts at scan_in in the
+# north-west and ends at scan_out in the north-east.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band_count [expr {2 * int(ceil([$die dx] / ($dbu * 40.0)))}]
+set band_width [expr {double([$die dx]) / $band_count}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set band [expr {min($band_count - 1, int(([$box xCenter] - [$die xMin]) / $band_width))}]
+  set y [$box yCenter]
+  lappend flops [list $band [expr {$band % 2 ? $y : -$y}] $inst]
+}
+set chain [lsort -integer -index 1 $flops]
+set chain [lsort -integer -index 0 $chain]
+
+set previous [[$block findBTerm $scan_in] getNet]
+foreach entry $chain {
+  set flop [lindex $entry 2]
+  [$flop findITerm SCD] connect $previous
+  set previous [[$flop findITerm Q] getNet]
+}
+
+# Drive scan_out from a buffer of its own
+# The last flip-flop may already drive a port, and the synthesized netlist
+# ties scan_out off; the tie cell goes with its net.
+set out_term [$block findBTerm $scan_out]
+set old_net [$out_term getNet]
+$out_term disconnect
+foreach iterm [$old_net getITerms] {
+  if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $tie_cell} {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+}
+if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} { odb::dbNet_destroy $old_net }
+set out_net [odb::dbNet_create $block scan_out_drive]
+$out_term connect $out_net
+set out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_out_buffer]
+[$out_buffer findITerm A] connect $previous
+[$out_buffer findITerm X] connect $out_net
+set last [[lindex $chain end 2] getLocation]
+$out_buffer setLocation [lindex $last 0] [lindex $last 1]
+$out_buffer setPlacementStatus PLACED
+puts "place: scan chain of [llength $chain] flip-flops in $band_count bands"
+
+# Buffer scan_in, which had no load when the ports were buffered
+set in_buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 \
+  -net [get_nets -of_objects [get_ports $scan_in]] -buffer_name scan_in_buffer -net_name scan_in_drive]
+set_dont_touch [list $in_buffer [get_cells scan_out_buffer]]
+
+# Repair slew, load and the shift enable's fan-out
+# scan_en is held by case analysis in functional mode, so its net is
+# buffered only on request.
+estimate_parasitics -placement
+repair_design -case_ports -slew_margin 10 -cap_margin 10
+detailed_placement
+
+# Repair setup timing at the slow corner
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Report the placed design
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 10 -format end > $build/reports/place_ends.txt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build/reports/place_path.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.txt
+
+# Save the placement
+write_db $build/place.odb
+write_def $build/place.def
