@@ -252,7 +252,9 @@ cleared at least once in every eight reuses, before its tag could alias. The str
 - from a core reset until the memory clear is done,
 - while a header waits for admission: its slot still holds an older frame, the start frame is not agreed yet, or the stream is the
   new reference stream and the old one has not yet closed the previous frame (see Reference detector),
-- on the reference stream, while the reference queue is full and holds entries of an older frame.
+- on the reference stream, while the reference queue is full and holds entries of an older frame,
+- for up to four cycles after a header other than the expected frame number (start-up headers, drops, jumps), while the stream
+  decides what the header means. An expected header is taken without a pause.
 
 With frames of at most 332 reference primitives and slots released in time, no primitive beat of an admitted frame waits.
 
