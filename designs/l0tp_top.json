@@ -2,20 +2,21 @@
  "top": "l0tp_top",
  "files": [
   "rtl/l0tp_pkg.sv",
+  "rtl/l0tp_sram.sv",
   "rtl/l0tp_clock_gate.sv",
+  "rtl/l0tp_sync.sv",
+  "rtl/l0tp_reset_sync.sv",
+  "rtl/prim_ingress.sv",
+  "rtl/frame_ctrl.sv",
+  "rtl/ref_queue.sv",
+  "rtl/cand_builder_capture.sv",
+  "rtl/cand_builder.sv",
   "rtl/ring_station.sv",
   "rtl/mask_eval_reg.sv",
   "rtl/mask_eval_regs.sv",
   "rtl/mask_eval_input.sv",
   "rtl/mask_eval_detector.sv",
   "rtl/mask_eval.sv",
-  "rtl/l0tp_sync.sv",
-  "rtl/l0tp_reset_sync.sv",
-  "rtl/l0tp_sram.sv",
-  "rtl/prim_ingress.sv",
-  "rtl/frame_ctrl.sv",
-  "rtl/ref_queue.sv",
-  "rtl/cand_builder.sv",
   "rtl/req_resolver_tokens.sv",
   "rtl/req_resolver_downscale.sv",
   "rtl/req_resolver.sv",
@@ -55,11 +56,14 @@
  "bench": {
   "top": "l0tp_tb",
   "files": [
-   "tb/files.f"
+   "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+   "tb/l0tp_tb_pkg.sv",
+   "tb/prim_source.sv",
+   "tb/ring_master.sv",
+   "tb/handshake_monitor.sv",
+   "tb/l0tp_tb.sv"
   ],
-  "inc": [
-   "tb"
-  ],
+  "inc": [],
   "data": [
    "tests/cases"
   ],

@@ -26,11 +26,32 @@
  "bench": {
   "top": "l0tp_tb",
   "files": [
-   "tb/files.f"
+   "rtl/l0tp_sram.sv",
+   "rtl/l0tp_sync.sv",
+   "rtl/l0tp_reset_sync.sv",
+   "rtl/prim_ingress.sv",
+   "rtl/frame_ctrl.sv",
+   "rtl/ref_queue.sv",
+   "rtl/cand_builder_capture.sv",
+   "rtl/cand_builder.sv",
+   "rtl/req_resolver_tokens.sv",
+   "rtl/req_resolver_downscale.sv",
+   "rtl/req_resolver.sv",
+   "rtl/req_output.sv",
+   "rtl/ring_if_collector.sv",
+   "rtl/ring_if_serializer.sv",
+   "rtl/ring_if_master.sv",
+   "rtl/ring_if.sv",
+   "rtl/top_regs.sv",
+   "rtl/l0tp_top.sv",
+   "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+   "tb/l0tp_tb_pkg.sv",
+   "tb/prim_source.sv",
+   "tb/ring_master.sv",
+   "tb/handshake_monitor.sv",
+   "tb/l0tp_tb.sv"
   ],
-  "inc": [
-   "tb"
-  ],
+  "inc": [],
   "data": [
    "tests/cases"
   ],

@@ -466,7 +466,7 @@ Top registers (station 0)
    * - 0x0040
      - ``FRAME_COUNT``
      - RO
-     - Trailers sent, 32 bits, wrapping
+     - Frame trailers sent (the restart record not counted), 32 bits, wrapping
    * - 0x0041
      - ``CAND_COUNT``
      - RO

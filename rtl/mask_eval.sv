@@ -52,8 +52,6 @@ module mask_eval
 
   logic [NUM_DET-1:0][ID_W-1:0]                          ids_bin;
   logic [NUM_DET-1:0][ID_W-1:0]                          ids_neighbor;
-  logic [NUM_DET-1:0][COUNT_W-1:0]                       count_bin;
-  logic [NUM_DET-1:0][COUNT_W-1:0]                       count_neighbor;
   logic [NUM_DET-1:0][FINE_W-1:0]                        fine_neighbor;
   logic [NUM_DET-1:0][FINE_W:0]                          time_bin;
   logic [REL_W-1:0]                                      neighbor_offset;
@@ -128,8 +126,6 @@ module mask_eval
     .cand_data       (cand_data),
     .ids_bin         (ids_bin),
     .ids_neighbor    (ids_neighbor),
-    .count_bin       (count_bin),
-    .count_neighbor  (count_neighbor),
     .fine_neighbor   (fine_neighbor),
     .time_bin        (time_bin),
     .neighbor_offset (neighbor_offset),
@@ -145,8 +141,6 @@ module mask_eval
         .check_enable    (complete_q),
         .ids_bin         (ids_bin[d]),
         .ids_neighbor    (ids_neighbor[d]),
-        .count_bin       (count_bin[d]),
-        .count_neighbor  (count_neighbor[d]),
         .fine_neighbor   (fine_neighbor[d]),
         .time_bin        (time_bin[d]),
         .neighbor_offset (neighbor_offset),

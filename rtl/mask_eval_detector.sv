@@ -9,8 +9,6 @@ module mask_eval_detector
   input  logic                 check_enable,
   input  logic [ID_W-1:0]      ids_bin,
   input  logic [ID_W-1:0]      ids_neighbor,
-  input  logic [COUNT_W-1:0]   count_bin,
-  input  logic [COUNT_W-1:0]   count_neighbor,
   input  logic [FINE_W-1:0]    fine_neighbor,
   input  logic [FINE_W:0]      time_bin,
   input  logic [REL_W-1:0]     neighbor_offset,

@@ -17,8 +17,6 @@ module mask_eval_input
   // words for the window and ID checks
   output logic [NUM_DET-1:0][ID_W-1:0]         ids_bin,
   output logic [NUM_DET-1:0][ID_W-1:0]         ids_neighbor,
-  output logic [NUM_DET-1:0][COUNT_W-1:0]      count_bin,
-  output logic [NUM_DET-1:0][COUNT_W-1:0]      count_neighbor,
   output logic [NUM_DET-1:0][FINE_W-1:0]       fine_neighbor,
   output logic [NUM_DET-1:0][FINE_W:0]         time_bin,
   output logic [REL_W-1:0]                     neighbor_offset,
@@ -107,9 +105,7 @@ module mask_eval_input
   end
 
   assign ids_bin         = ids_bin_q;
-  assign count_bin       = count_bin_q;
   assign ids_neighbor    = ids_neighbor_q;
-  assign count_neighbor  = count_neighbor_q;
   assign fine_neighbor   = fine_neighbor_q;
   assign time_bin        = time_bin_q;
   assign neighbor_offset = neighbor_offset_q;

@@ -134,10 +134,22 @@ module req_output
     if (main_load) begin
       if (spare_valid_q) begin
         main_data_q <= spare_data_q;
+      end else begin
+        main_data_q <= stage_data;
+      end
+    end
+  end
+
+  // reset the control flags, so that no control output is unknown
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_last_q <= 1'b0;
+      main_end_q  <= 1'b0;
+    end else if (main_load) begin
+      if (spare_valid_q) begin
         main_last_q <= spare_last_q;
         main_end_q  <= spare_end_q;
       end else begin
-        main_data_q <= stage_data;
         main_last_q <= stage_last;
         main_end_q  <= stage_end;
       end
