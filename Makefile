@@ -117,6 +117,13 @@ $(eval $(call stage_rules,l0tp_top,power_grid,2_power_grid,$(BUILD)/l0tp_top/1_f
 $(eval $(call stage_rules,l0tp_top,scan,3_scan,$(BUILD)/l0tp_top/2_power_grid.odb,$(TOP_INPUTS)))
 $(eval $(call stage_rules,l0tp_top,place,4_place,$(BUILD)/l0tp_top/3_scan.odb,$(TOP_INPUTS) $(l0tp_top_SDC)))
 
+# Power grid picture of the top, memory and partition straps on met4 and met5
+l0tp_top-grid-picture: $(BUILD)/l0tp_top/2_power_grid.def
+	@mkdir -p runs $(BUILD)/l0tp_top/logs
+	PICTURE_DEF=$< PICTURE_LEFS="$(BUILD)/l0tp_top/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(MASK_EVAL_LEF)" \
+	PICTURE_OUT=runs/l0tp_top_power_grid.png $(call picture,flow/l0tp_top/grid_picture.tcl,$(BUILD)/l0tp_top/logs/grid_picture.log)
+.PHONY: l0tp_top-grid-picture
+
 # Floorplan check seen to fail: a copy of the placed partition with one
 # candidate pin moved to the east edge and the scan chain cut
 check-floorplan-fails: $(BUILD)/mask_eval/$(mask_eval_LAST).def
