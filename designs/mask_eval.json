@@ -58,8 +58,20 @@
   "seconds": 40,
   "instance": "dut.u_mask_eval_0",
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=backpressure +seed=3",
+   "+test=masks",
+   "+test=errors",
+   "+test=overflow",
+   "+test=refchange",
+   "+test=scrub",
+   "+test=chunks",
+   "+test=ring",
+   "+test=reset_core +seed=1",
+   "+test=reset_ring +seed=1",
+   "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+7"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/l0tp_model.py",
