@@ -90,6 +90,10 @@
   {
    "name": "sky130_sram_2kbyte_1rw1r_32x512_8",
    "model": "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+  },
+  {
+   "name": "mask_eval",
+   "rtl": "rtl/mask_eval.sv"
   }
  ],
  "platform": "sky130hd",

@@ -4,7 +4,10 @@ module cand_builder
   import l0tp_pkg::*;
 (
   input  logic                             clk,
+  // the assertions disable on it as well
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                             rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // frame control
   input  logic                             head_valid,
@@ -291,7 +294,9 @@ module cand_builder
   assign tok_cand_count = tok_count_q;
   assign tok_flags = tok_flags_q;
 
+  // Skip the first edge in these checks, because a two-state simulator
+  // applies a reset that is low from power-up only at that edge.
   // every token holds a place in the request FIFO
-  assert property (@(posedge clk) credit_q <= CREDIT_W'(REQ_FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(1'b1) || credit_q <= CREDIT_W'(REQ_FIFO_DEPTH));
 
 endmodule

@@ -6,7 +6,10 @@ module prim_ingress
   parameter logic [DET_W-1:0] DETECTOR = '0
 ) (
   input  logic                     clk,
+  // the assertions disable on it as well
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                     rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // primitive stream
   input  logic [PRIM_W-1:0]        prim_tdata,
@@ -61,7 +64,6 @@ module prim_ingress
     HDR_NEW,
     HDR_CALC,
     HDR_CLASS,
-    HDR_HOLD,
     HDR_DROP,
     HDR_ADMIT,
     HDR_EMPTY,
@@ -81,6 +83,12 @@ module prim_ingress
   logic [PRIM_W-1:0]     s_data_q;
   logic                  s_last_q;
 
+  // start-up header gate
+  logic                  tail_seen_q;
+  logic                  gate_q;
+  logic                  found_q;
+  logic                  pin_valid_q;
+
   // decode register
   logic                  d_valid_q;
   logic [PRIM_W-1:0]     d_data_q;
@@ -98,7 +106,6 @@ module prim_ingress
   // header state
   header_state_t         header_state_q;
   logic                  running_q;
-  logic                  has_previous_q;
   logic [FRAME_W-1:0]    previous_next_q;
   logic                  previous_dropped_q;
   logic                  last_admitted_q;
@@ -179,6 +186,7 @@ module prim_ingress
 
   // admission request
   logic                  in_header;
+  logic                  search_drop;
   logic                  fast_try;
   logic                  admit_try;
   logic [TAG_W-1:0]      admit_low;
@@ -194,6 +202,7 @@ module prim_ingress
   logic                  grant;
 
   assign in_header = d_valid_q & d_header_q & !discard_q;
+  assign search_drop = in_header & !running_q;
   assign fast_try = (header_state_q == HDR_NEW) & running_q & d_match_q & (!d_after_header_q | last_admitted_q);
 
   always_comb begin
@@ -243,7 +252,7 @@ module prim_ingress
         d_done = !fold_mode_q | !queue_stall;
       end else begin
         case (header_state_q)
-          HDR_NEW:   d_done = grant;
+          HDR_NEW:   d_done = grant | !running_q;
           HDR_ADMIT: d_done = grant;
           HDR_DROP:  d_done = 1'b1;
           default:   d_done = 1'b0;
@@ -254,9 +263,14 @@ module prim_ingress
 
   logic                  header_drop;
   logic                  header_admit;
+  logic                  error_drop;
 
-  assign header_drop = in_header & (header_state_q == HDR_DROP);
+  assign header_drop = (in_header & (header_state_q == HDR_DROP)) | search_drop;
   assign header_admit = grant & (header_state_q != HDR_EMPTY);
+
+  // Drops before the start frame is agreed belong to the start-up search, so
+  // they are neither counted nor flagged.
+  assign error_drop = header_drop & running_q;
 
   // fold
   logic                  fold_take;
@@ -343,6 +357,11 @@ module prim_ingress
   logic                  m_load;
   logic                  s_valid_next;
   logic                  init_busy_next;
+  logic                  pipe_empty;
+  logic                  gate_look;
+  logic                  gate_found;
+  logic                  gate_open;
+  logic                  gate_next;
 
   assign accept = prim_tvalid & tready_q;
   assign d_take = !d_valid_q | d_done;
@@ -350,13 +369,24 @@ module prim_ingress
   assign s_valid_next = m_load ? 1'b0 : (s_valid_q | accept);
   assign init_busy_next = init_busy_q & (init_addr_q != {ADDR_W{1'b1}});
 
+  // Before the start frame is agreed, each header after the first one waits at
+  // the pins until the earlier packets have left the decode register. The pin
+  // register then holds the header, so it is compared with the previous header
+  // there, and a first frame is held at the pins rather than inside, where its
+  // primitives would stall behind it.
+  assign pipe_empty = !m_valid_q & !s_valid_q & !d_valid_q;
+  assign gate_look = gate_q & !found_q & pin_valid_q & pipe_empty;
+  assign gate_found = m_data_q == previous_next_q;
+  assign gate_open = (gate_look & !gate_found) | (found_q & running_q);
+  assign gate_next = !gate_open & (gate_q | (accept & prim_tlast & tail_seen_q & !running_q));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tready_q <= 1'b0;
       m_valid_q <= 1'b0;
       s_valid_q <= 1'b0;
     end else begin
-      tready_q <= !init_busy_next & !s_valid_next;
+      tready_q <= !init_busy_next & !s_valid_next & !gate_next;
       s_valid_q <= s_valid_next;
       if (m_load) begin
         m_valid_q <= s_valid_q | accept;
@@ -372,6 +402,27 @@ module prim_ingress
     if (!m_load & accept) begin
       s_data_q <= prim_tdata;
       s_last_q <= prim_tlast;
+    end
+  end
+
+  // start-up header gate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_seen_q <= 1'b0;
+      gate_q <= 1'b0;
+      found_q <= 1'b0;
+      pin_valid_q <= 1'b0;
+    end else begin
+      pin_valid_q <= prim_tvalid;
+      gate_q <= gate_next;
+      if (accept & prim_tlast) begin
+        tail_seen_q <= 1'b1;
+      end
+      if (gate_open) begin
+        found_q <= 1'b0;
+      end else if (gate_look) begin
+        found_q <= gate_found;
+      end
     end
   end
 
@@ -424,7 +475,7 @@ module prim_ingress
     header_state_next = header_state_q;
     case (header_state_q)
       HDR_NEW: begin
-        if (in_header & !frame_open_q & !fast_try) begin
+        if (in_header & !frame_open_q & running_q & !fast_try) begin
           header_state_next = HDR_CALC;
         end
       end
@@ -432,13 +483,7 @@ module prim_ingress
         header_state_next = HDR_CLASS;
       end
       HDR_CLASS: begin
-        if (!running_q) begin
-          if (has_previous_q & previous_equal_q) begin
-            header_state_next = HDR_HOLD;
-          end else begin
-            header_state_next = HDR_DROP;
-          end
-        end else if (expected_equal_q) begin
+        if (expected_equal_q) begin
           header_state_next = HDR_ADMIT;
         end else if (expected_behind_q) begin
           header_state_next = HDR_DROP;
@@ -446,11 +491,6 @@ module prim_ingress
           header_state_next = HDR_EMPTY;
         end else begin
           header_state_next = HDR_DROP;
-        end
-      end
-      HDR_HOLD: begin
-        if (running_q) begin
-          header_state_next = HDR_CALC;
         end
       end
       HDR_EMPTY: begin
@@ -478,7 +518,6 @@ module prim_ingress
     if (!rst_n) begin
       header_state_q <= HDR_NEW;
       running_q <= 1'b0;
-      has_previous_q <= 1'b0;
       previous_next_q <= '0;
       previous_dropped_q <= 1'b0;
       last_admitted_q <= 1'b0;
@@ -496,7 +535,6 @@ module prim_ingress
       end
 
       if (header_admit | header_drop) begin
-        has_previous_q <= 1'b1;
         previous_next_q <= d_next_q;
         previous_dropped_q <= header_drop;
         last_admitted_q <= header_admit;
@@ -560,7 +598,7 @@ module prim_ingress
 
       if (close_now) begin
         dropped_flag_q <= 1'b0;
-      end else if (header_drop) begin
+      end else if (error_drop) begin
         dropped_flag_q <= 1'b1;
       end
     end
@@ -667,7 +705,7 @@ module prim_ingress
       error_event_q <= 1'b0;
     end else begin
       order_event_q <= order_drop;
-      error_event_q <= header_drop | (close_now & closing_empty);
+      error_event_q <= error_drop | (close_now & closing_empty);
     end
   end
 
@@ -678,8 +716,8 @@ module prim_ingress
   assign mem_write_data = write_data_q;
 
   assign mem_cleared = !init_busy_q;
-  assign found = in_header & (header_state_q == HDR_HOLD);
-  assign found_frame = d_data_q;
+  assign found = found_q;
+  assign found_frame = m_data_q;
   assign admit = grant;
   assign admit_slot = slot;
   assign close = close_now;
@@ -695,10 +733,12 @@ module prim_ingress
   assign order_drop_event = order_event_q;
   assign packet_error_event = error_event_q;
 
+  // Skip the first edge in these checks, because a two-state simulator
+  // applies a reset that is low from power-up only at that edge.
   // no beat is taken before the memory is clear
-  assert property (@(posedge clk) !(init_busy_q & prim_tready));
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(1'b1) || !(init_busy_q & prim_tready));
 
   // the final word of a packet never meets a fold write
-  assert property (@(posedge clk) !(flush_q & fold_write));
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(1'b1) || !(flush_q & fold_write));
 
 endmodule

@@ -4,7 +4,10 @@ module ref_queue
   import l0tp_pkg::*;
 (
   input  logic                             clk,
+  // the assertions disable on it as well
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                             rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // writes from the reference stream
   input  logic [NUM_DET-1:0]               queue_write,
@@ -205,10 +208,13 @@ module ref_queue
 
   assign queue_drop_event = drop_event_q;
 
+  // Skip the first edge in these checks, because a two-state simulator
+  // applies a reset that is low from power-up only at that edge.
   // one address is never read and written at one edge
-  assert property (@(posedge clk) !(mem_write_enable_q & mem_read_enable_q & (mem_write_addr_q == mem_read_addr_q)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(1'b1) || !(mem_write_enable_q & mem_read_enable_q & (mem_write_addr_q == mem_read_addr_q)));
 
   // the builder reads only queued entries
-  assert property (@(posedge clk) !(queue_read & (occupancy_q == '0)));
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(1'b1) || !(queue_read & (occupancy_q == '0)));
 
 endmodule

@@ -4,7 +4,10 @@ module req_output
   import l0tp_pkg::*;
 (
   input  logic             clk,
+  // the assertions disable on it as well
+  /* verilator lint_off SYNCASYNCNET */
   input  logic             rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // records from the resolver
   input  logic             rec_valid,
@@ -71,10 +74,12 @@ module req_output
 
   assign fifo_valid = (write_ptr_q != read_ptr_q);
 
+  // Skip the first edge in these checks, because a two-state simulator
+  // applies a reset that is low from power-up only at that edge.
   // every record has a reserved place, so the FIFO never overflows
-  assert property (@(posedge clk) disable iff (!rst_n)
-    rec_valid |-> !((write_ptr_q[PTR_W] != read_ptr_q[PTR_W]) && (write_ptr_q[PTR_W-1:0] == read_ptr_q[PTR_W-1:0])));
-  assert property (@(posedge clk) disable iff (!rst_n) rec_valid |-> (rec_trailer == rec_data[REQ_W-1]));
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(1'b1) || !rec_valid
+    || !((write_ptr_q[PTR_W] != read_ptr_q[PTR_W]) && (write_ptr_q[PTR_W-1:0] == read_ptr_q[PTR_W-1:0])));
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(1'b1) || !rec_valid || (rec_trailer == rec_data[REQ_W-1]));
 
   // next beat: the restart record first, then the FIFO head
   assign stage_valid = restart_q || fifo_valid;
@@ -149,9 +154,12 @@ module req_output
       if (spare_valid_q) begin
         main_last_q <= spare_last_q;
         main_end_q  <= spare_end_q;
-      end else begin
+      end else if (stage_take) begin
         main_last_q <= stage_last;
         main_end_q  <= stage_end;
+      end else begin
+        main_last_q <= 1'b0;
+        main_end_q  <= 1'b0;
       end
     end
   end

@@ -4,7 +4,10 @@ module req_resolver
   import l0tp_pkg::*;
 (
   input  logic                                 clk,
+  // the assertions disable on it as well
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                                 rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // mask results
   input  logic                                 mask_valid,
@@ -97,8 +100,10 @@ module req_resolver
   assign head_end = head_token[TOKEN_W-1];
   assign take     = mask_valid || (head_valid && head_end);
 
+  // Skip the first edge in these checks, because a two-state simulator
+  // applies a reset that is low from power-up only at that edge.
   // the mask results meet their own candidate token
-  assert property (@(posedge clk) disable iff (!rst_n) mask_valid |-> head_valid && !head_end);
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(1'b1) || !mask_valid || (head_valid && !head_end));
 
   // input station
   always_ff @(posedge clk or negedge rst_n) begin
