@@ -1,0 +1,323 @@
+"""Own checks seen to pass good inputs and to fail bad ones."""
+
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+SCRIPTS = Path(__file__).resolve().parent
+ROOT = SCRIPTS.parent
+SCENES = [("func", "ss_100C_1v60"), ("func", "ff_n40C_1v95"), ("shift", "ss_100C_1v60"), ("shift", "ff_n40C_1v95")]
+PORTS = ["cand_data[0]", "cand_start", "rst_n", "ring_in_valid", "mask_valid", "ring_out_valid"]
+
+
+def run(script, *args, cwd=ROOT):
+    result = subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, args)], cwd=cwd,
+                            capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def write_scene(folder, mode, corner, clocks="propagated", parasitics="extracted", setup=0.2, hold=0.05,
+                unannotated=0, latency=(2.0, 2.3), late_pin=None, arrival=3.0, output_use=3.3):
+    """Figures of one flat session: flip-flops of the top and of one partition, a memory, and its ports."""
+    folder.mkdir(parents=True, exist_ok=True)
+    scene = f"scene\t{mode}_{corner}\t{clocks}\t{parasitics}"
+    (folder / "timing.tsv").write_text("\n".join([
+        scene, f"unannotated\t{unannotated}\tu_tie/LO",
+        f"setup\t{setup}\t{min(setup, 0)}\t{int(setup < 0)}",
+        f"hold\t{hold}\t{min(hold, 0)}\t{int(hold < 0)}",
+        f"path\tsetup\tu_a/D\t{setup}", f"path\thold\tu_b/D\t{hold}"]) + "\n")
+    early, late = latency
+    sinks = [f"sink\tu_top_{index}/CLK\tflop\ttop\tclk\t{early}\t{late}" for index in range(3)]
+    sinks += [f"sink\tu_mask_eval_0/u_flop_{index}/CLK\tflop\tu_mask_eval_0\tclk\t{early}\t{late}" for index in range(3)]
+    sinks.append(f"sink\tu_mem_0.u_macro/clk0\tmemory\ttop\tclk\t{early}\t{late}")
+    sinks.append(f"sink\tu_ring/CLK\tflop\ttop\tring_clk\t0.5\t0.6")
+    if late_pin:
+        sinks.append(f"sink\t{late_pin[0]}\tflop\ttop\tclk\t{late_pin[1]}\t{late_pin[2]}")
+    slews = ["slew\tclkbuf_0/X\t0.12", "slew\tu_mask_eval_0/clkbuf_1/X\t0.2"]
+    (folder / "clock.tsv").write_text("\n".join([scene] + sinks + slews) + "\n")
+    ports = []
+    for port in PORTS:
+        direction = "output" if port.startswith(("mask", "ring_out")) else "input"
+        mean = (early + late) / 2
+        period = 9.62 if mode == "func" else 40.0
+        value = mean + arrival if direction == "input" else mean + period - 0.3 - output_use
+        low = mean + 0.5 if direction == "input" else mean - 0.5
+        ports.append(f"port\tu_mask_eval_0\t{port}\t{direction}\ttimed\t{value:.4f}\t{low:.4f}")
+    ports.append("port\tu_mask_eval_0\tclk\tinput\tclock")
+    ports.append("port\tu_mask_eval_0\tscan_en\tinput\tconstant")
+    (folder / "ports.tsv").write_text("\n".join([scene] + ports) + "\n")
+    return folder
+
+
+def all_scenes(base, **changes):
+    folders = []
+    for mode, corner in SCENES:
+        special = changes if (mode, corner) == ("func", "ss_100C_1v60") else {}
+        folders.append(write_scene(base / f"{mode}_{corner}", mode, corner, **special))
+    return folders
+
+
+# Flat timing
+
+def test_flat_timing_passes_clean_figures(tmp_path):
+    code, text = run("flat_timing.py", *all_scenes(tmp_path))
+    assert code == 0, text
+    assert "flat timing: PASS" in text
+
+
+def test_flat_timing_fails_negative_setup(tmp_path):
+    code, text = run("flat_timing.py", *all_scenes(tmp_path, setup=-0.05))
+    assert code == 1 and "setup misses" in text
+
+
+def test_flat_timing_fails_negative_hold(tmp_path):
+    code, text = run("flat_timing.py", *all_scenes(tmp_path, hold=-0.01))
+    assert code == 1 and "hold misses" in text
+
+
+def test_flat_timing_fails_a_missing_scene(tmp_path):
+    code, text = run("flat_timing.py", *all_scenes(tmp_path)[:3])
+    assert code == 1 and "no figures for shift at ff_n40C_1v95" in text
+
+
+def test_flat_timing_fails_unannotated_extracted_nets(tmp_path):
+    code, text = run("flat_timing.py", *all_scenes(tmp_path, unannotated=3))
+    assert code == 1 and "without parasitics" in text
+
+
+def test_flat_timing_fails_an_unread_line(tmp_path):
+    folders = all_scenes(tmp_path)
+    with open(folders[0] / "timing.tsv", "a") as handle:
+        handle.write("slack 0.1\n")
+    code, text = run("flat_timing.py", *folders)
+    assert code == 1 and "not understood" in text
+
+
+def test_flat_timing_fails_a_missing_folder(tmp_path):
+    code, text = run("flat_timing.py", tmp_path / "nothing")
+    assert code == 1 and "is missing" in text
+
+
+# Clock tree
+
+def test_clock_tree_passes_a_balanced_tree(tmp_path):
+    code, text = run("clock_tree.py", *all_scenes(tmp_path))
+    assert code == 0, text
+    assert "clock tree: PASS" in text
+
+
+def test_clock_tree_fails_a_late_pin(tmp_path):
+    code, text = run("clock_tree.py", *all_scenes(tmp_path, latency=(6.5, 6.9), late_pin=("u_late/CLK", 6.9, 7.2)))
+    assert code == 1 and "insertion delay 7.200 ns at u_late/CLK" in text
+
+
+def test_clock_tree_fails_skew(tmp_path):
+    code, text = run("clock_tree.py", *all_scenes(tmp_path, late_pin=("u_late/CLK", 2.9, 3.1)))
+    assert code == 1 and "skew 0.850 ns" in text
+
+
+def test_clock_tree_fails_ideal_clocks(tmp_path):
+    code, text = run("clock_tree.py", *all_scenes(tmp_path, clocks="ideal"))
+    assert code == 1 and "ideal clocks" in text
+
+
+def test_clock_tree_fails_a_pin_without_clock(tmp_path):
+    folders = all_scenes(tmp_path)
+    with open(folders[0] / "clock.tsv", "a") as handle:
+        handle.write("sink\tu_lost/CLK\tflop\ttop\tnone\n")
+    code, text = run("clock_tree.py", *folders)
+    assert code == 1 and "see no clock" in text
+
+
+def sdc_tree(base, line):
+    """Constraint files of both levels, the top's with one extra line."""
+    base.mkdir(parents=True, exist_ok=True)
+    for mode in ("func", "shift"):
+        (base / f"top.{mode}.sdc").write_text(f"create_clock -name clk -period 9.62 [get_ports clk]\n{line}\n")
+        (base / f"part.{mode}.sdc").write_text("create_clock -name clk -period 9.62 [get_ports clk]\n")
+    return ["--top-sdc", base / "top.{mode}.sdc", "--partition-sdc", base / "part.{mode}.sdc"]
+
+
+def test_clock_tree_fails_a_slew_over_the_sdc_limit(tmp_path):
+    options = sdc_tree(tmp_path / "sdc", "set_max_transition -clock_path 0.1 [get_clocks clk]")
+    code, text = run("clock_tree.py", *all_scenes(tmp_path / "figures"), *options)
+    assert code == 1 and "clock-path slew over the SDC's limit" in text
+
+
+def test_clock_tree_passes_slews_under_the_sdc_limit(tmp_path):
+    options = sdc_tree(tmp_path / "sdc", "set_max_transition -clock_path 0.25 [get_clocks clk]")
+    code, text = run("clock_tree.py", *all_scenes(tmp_path / "figures"), *options)
+    assert code == 0, text
+
+
+def test_clock_tree_fails_an_unread_slew_limit(tmp_path):
+    options = sdc_tree(tmp_path / "sdc", "set_max_transition -clock_path $limit [get_clocks clk]")
+    code, text = run("clock_tree.py", *all_scenes(tmp_path / "figures"), *options)
+    assert code == 1 and "not understood" in text
+
+
+# Port budgets
+
+def budget_sdc(base, line=""):
+    base.mkdir(parents=True, exist_ok=True)
+    common = "\n".join([
+        "set_input_delay {*}$outside -max 5.5 [get_ports {cand_data[*] cand_start}]",
+        "set_input_delay {*}$outside -min 0.0 [get_ports {cand_data[*] cand_start}]",
+        "set_input_delay {*}$outside -max 5.0 [get_ports {rst_n ring_in_valid}]",
+        "set_input_delay {*}$outside -min 0.0 [get_ports {rst_n ring_in_valid}]",
+        "set_output_delay {*}$outside -max 5.5 [get_ports {mask_valid ring_out_valid}]",
+        "set_output_delay {*}$outside -min 0.0 [get_ports {mask_valid ring_out_valid}]",
+        line])
+    (base / "common.sdc").write_text(common + "\n")
+    for mode, period in (("func", 9.62), ("shift", 40.0)):
+        (base / f"part.{mode}.sdc").write_text("\n".join([
+            f"create_clock -name clk -period {period} [get_ports clk]",
+            "set_clock_uncertainty -setup 0.3 [get_clocks clk]",
+            "set_clock_uncertainty -hold 0.05 [get_clocks clk]",
+            f"source {base / 'common.sdc'}"]) + "\n")
+    return ["--partition-sdc", base / "part.{mode}.sdc"]
+
+
+def test_port_budgets_pass_within_budget(tmp_path):
+    code, text = run("port_budgets.py", *all_scenes(tmp_path / "figures", output_use=3.3), *budget_sdc(tmp_path / "sdc"))
+    assert code == 0, text
+
+
+def test_port_budgets_fail_a_late_input(tmp_path):
+    code, text = run("port_budgets.py", *all_scenes(tmp_path / "figures", arrival=5.2), *budget_sdc(tmp_path / "sdc"))
+    assert code == 1 and "rst_n: 1 pins over budget" in text
+
+
+def test_port_budgets_fail_an_early_required_output(tmp_path):
+    code, text = run("port_budgets.py", *all_scenes(tmp_path / "figures", output_use=5.6), *budget_sdc(tmp_path / "sdc"))
+    assert code == 1 and "mask_valid: 1 pins over budget" in text
+
+
+def test_port_budgets_fail_an_unread_delay(tmp_path):
+    options = budget_sdc(tmp_path / "sdc", "set_input_delay 2.0 -clock clk [get_ports rst_n]")
+    code, text = run("port_budgets.py", *all_scenes(tmp_path / "figures"), *options)
+    assert code == 1 and "not understood" in text
+
+
+# Routing layers
+
+def layers_def(path, wires):
+    path.write_text("\n".join([
+        "VERSION 5.8 ;", "DESIGN d ;", "UNITS DISTANCE MICRONS 1000 ;",
+        "PINS 1 ;", "- a + NET a + DIRECTION INPUT + USE SIGNAL", "  + LAYER met3 ( -100 -100 ) ( 100 100 )",
+        "  + PLACED ( 0 5000 ) E ;", "END PINS",
+        f"NETS {len(wires)} ;"] + wires + ["END NETS", "END DESIGN"]) + "\n")
+    return path
+
+
+SIGNAL = "- a ( PIN a ) ( u1 A ) + USE SIGNAL + ROUTED met2 ( 0 0 ) ( 0 5000 ) M2M3_PR NEW met3 ( 0 5000 ) ( 900 * ) ;"
+CLOCK_MET5 = "- clk ( u1 CLK ) + USE CLOCK + ROUTED met4 ( 0 0 ) ( 0 5000 ) M4M5_PR NEW met5 ( 0 5000 ) ( 9000 * ) ;"
+SIGNAL_MET5 = "- b ( u1 B ) + USE SIGNAL + ROUTED met4 ( 0 0 ) ( 0 5000 ) M4M5_PR NEW met5 ( 0 5000 ) ( 9000 * ) ;"
+
+
+def test_layers_pass_a_clock_trunk_on_met5(tmp_path):
+    code, text = run("check_layers.py", "--def", layers_def(tmp_path / "a.def", [SIGNAL, CLOCK_MET5]),
+                     "--clock-top-layer", "met5")
+    assert code == 0, text
+
+
+def test_layers_fail_a_signal_on_met5(tmp_path):
+    code, text = run("check_layers.py", "--def", layers_def(tmp_path / "a.def", [SIGNAL, SIGNAL_MET5]),
+                     "--clock-top-layer", "met5")
+    assert code == 1 and "b (signal) on met5" in text
+
+
+def test_layers_fail_a_clock_on_met5_in_the_partition(tmp_path):
+    code, text = run("check_layers.py", "--def", layers_def(tmp_path / "a.def", [SIGNAL, CLOCK_MET5]))
+    assert code == 1 and "clk (clock) on met5" in text
+
+
+def test_layers_fail_an_unrouted_layout(tmp_path):
+    code, text = run("check_layers.py", "--def", layers_def(tmp_path / "a.def", ["- a ( PIN a ) ( u1 A ) ;"]))
+    assert code == 1 and "no signal wires" in text
+
+
+# IR drop split
+
+def ir_report(path, drops):
+    items = [{"name": f"drop/{net}", "status": "pass", "text": f"{value:.5g} % (at most 5), 1 mV at u1 (0, 0)"}
+             for net, value in drops.items()]
+    path.write_text(json.dumps({"checks": {"ir": {"status": "pass", "items": items}}, "not_run": []}))
+    return path
+
+
+def test_ir_split_passes_within_shares(tmp_path):
+    code, text = run("ir_split.py", "--top", ir_report(tmp_path / "top.json", {"VDD": 1.5, "VSS": 1.2}),
+                     "--partition", ir_report(tmp_path / "part.json", {"VDD": 0.8, "VSS": 0.6}))
+    assert code == 0, text
+
+
+def test_ir_split_fails_a_partition_over_its_share(tmp_path):
+    code, text = run("ir_split.py", "--top", ir_report(tmp_path / "top.json", {"VDD": 1.0, "VSS": 1.0}),
+                     "--partition", ir_report(tmp_path / "part.json", {"VDD": 1.2, "VSS": 0.6}))
+    assert code == 1 and "FAIL partition VDD" in text
+
+
+def test_ir_split_fails_a_sum_over_three_percent(tmp_path):
+    code, text = run("ir_split.py", "--top", ir_report(tmp_path / "top.json", {"VDD": 2.0}),
+                     "--partition", ir_report(tmp_path / "part.json", {"VDD": 1.0}))
+    assert code == 0, text
+    code, text = run("ir_split.py", "--top", ir_report(tmp_path / "top.json", {"VDD": 2.0}),
+                     "--partition", ir_report(tmp_path / "part.json", {"VDD": 1.01}))
+    assert code == 1 and "FAIL sum VDD" in text
+
+
+def test_ir_split_fails_a_report_without_ir(tmp_path):
+    report = tmp_path / "top.json"
+    report.write_text(json.dumps({"checks": {}, "not_run": ["ir"]}))
+    code, text = run("ir_split.py", "--top", report, "--partition", ir_report(tmp_path / "part.json", {"VDD": 0.5}))
+    assert code == 1 and "has no ir check" in text
+
+
+# Scan chain tracing
+
+NETLIST = """module part (clk, scan_in, scan_out);
+ input clk;
+ input scan_in;
+ output scan_out;
+ sky130_fd_sc_hd__sdfxtp_1 f1 (.CLK(clk), .D(d1), .SCD(scan_in), .SCE(se), .Q(q1));
+ sky130_fd_sc_hd__buf_2 b1 (.A(q1), .X(n1));
+ sky130_fd_sc_hd__sdfxtp_1 f2 (.CLK(clk), .D(q1), .SCD(n1), .SCE(se), .Q(q2));
+ sky130_fd_sc_hd__inv_2 i1 (.A(q2), .Y(n2));
+ sky130_fd_sc_hd__sdfxtp_1 \\f3$x  (.CLK(clk), .D(q2), .SCD(n2), .SCE(se), .Q(q3));
+ sky130_fd_sc_hd__bufinv_8 i2 (.A(q3), .Y(n4));
+ sky130_fd_sc_hd__sdfxtp_1 f4 (.CLK(clk), .D(q3), .SCD(n4), .SCE(se), .Q(q4));
+ sky130_fd_sc_hd__nand2_1 g1 (.A(q4), .B(q1), .Y(n3));
+ assign scan_out = q4;
+endmodule
+"""
+
+
+def test_scan_chains_trace_a_chain(tmp_path):
+    netlist = tmp_path / "part.v"
+    netlist.write_text(NETLIST)
+    code, text = run("scan_chains.py", "--netlist", netlist, "--top", "part", "--plusargs", tmp_path / "chains.f")
+    assert code == 0, text
+    assert (tmp_path / "chains.f").read_text().split() == ["+chains=1", "+chain_length0=4", "+chain_invert0=0"]
+
+
+def test_scan_chains_fail_a_cut_chain(tmp_path):
+    netlist = tmp_path / "part.v"
+    netlist.write_text(NETLIST.replace(".SCD(n1)", ".SCD(1'b0)"))
+    code, text = run("scan_chains.py", "--netlist", netlist, "--top", "part")
+    assert code == 1 and "the chain stops after 1 flip-flops" in text
+
+
+@pytest.mark.parametrize("script", ["flat_timing.py", "clock_tree.py", "port_budgets.py", "ir_split.py",
+                                    "check_layers.py", "scan_chains.py"])
+def test_scripts_fail_without_inputs(tmp_path, script):
+    arguments = {"flat_timing.py": [tmp_path / "none"], "clock_tree.py": [tmp_path / "none"],
+                 "port_budgets.py": [tmp_path / "none"],
+                 "ir_split.py": ["--top", tmp_path / "a.json", "--partition", tmp_path / "b.json"],
+                 "check_layers.py": ["--def", tmp_path / "a.def"],
+                 "scan_chains.py": ["--netlist", tmp_path / "a.v", "--top", "a"]}[script]
+    code, text = run(script, *arguments)
+    assert code == 1, text
