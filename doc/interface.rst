@@ -374,8 +374,8 @@ of a packet and on its last beat, with no padding. ``req_tuser`` is set on the l
 The block never drops or repeats a record or a trailer because of ``req_tready``. Backpressure stops the candidate builder, and with
 it the frame releases and in the end the input streams.
 
-Latency is at most 16 cycles from the reference queue read to the first beat of its request record at ``req_tdata``, with
-``req_tready`` high. The builder takes one candidate every two cycles. When the builder is idle and every stream has already cleared its
+Latency is fixed at 14 cycles from the reference queue read to the first beat of its request record at ``req_tdata``, with
+``req_tready`` high and no record waiting ahead of it, within the bound of 16. The builder takes one candidate every two cycles. When the builder is idle and every stream has already cleared its
 segment of the frame's slot, the builder reads the first reference of the frame from the queue exactly 4 cycles after the edge at
 which the last stream's final beat of that frame is accepted, so you can time the queue read from the ports. Clearing ends before
 the final beat in any packet that leaves 32 write cycles unused by folding.
