@@ -4,7 +4,8 @@ design = "designs/mask_eval.json"
 
 [files]
 synth = "build/mask_eval/synth/mask_eval.v"
-def = "build/mask_eval/place.def"
+def = "build/mask_eval/final.def"
+gds = "build/mask_eval/final.gds"
 
 # Modes
 [[mode]]
