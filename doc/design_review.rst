@@ -5,8 +5,9 @@ The plan was worked through with concrete cases before any design work, and each
 (DR-1 to DR-12). A second pass over the plan added six cases (R2-1 to R2-6). Every fix is part of *Kajaani-L0TP specification*
 and *Kajaani-L0TP interface*.
 
-The last column tells whether the run that covers a finding has passed. None of these runs has been made yet, so every finding
-stands as planned. Testbench runs are named by their test name (``+test=``).
+The last column tells whether the run that covers a finding has passed. Testbench runs are named by their test name
+(``+test=``), and all twelve pass in ``signoff run --only bench`` at both levels. A finding whose cover is a layout run stands as
+planned until the top's whole sign-off run has judged it; the README gives the state of those runs.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ stands as planned. Testbench runs are named by their test name (``+test=``).
      - Each ready input drives the load enable of a two-entry output stage directly, within its port budget. Every other input
        lands in a flop and every output comes from one.
      - backpressure, workload, ring
-     - planned
+     - passed
    * - DR-2
      - A reference packet of 600 primitives fills the 512-entry queue. Holding the stream keeps its ``tlast`` out, so the frame
        never completes and the queue never drains. Gating every stream on queue room also hangs frames of 300.
@@ -33,7 +34,7 @@ stands as planned. Testbench runs are named by their test name (``+test=``).
      - Only the reference stream waits for the queue, and only while it is full with an older frame. Full with its current
        frame, the stream keeps folding, leaves the extra primitives out of the queue, counts them and flags the trailer.
      - overflow
-     - planned
+     - passed
    * - DR-3
      - With ``req_tready`` low, D candidates in flight and one trailer overflow a D-entry FIFO. A quiet reference sends trailers
        that nothing throttles, and a frame without reference primitives has no last read to release it.
@@ -41,7 +42,7 @@ stands as planned. Testbench runs are named by their test name (``+test=``).
      - A frame end is a token that takes a FIFO credit like a candidate. A frame with no reference primitives is released when
        its count is popped.
      - backpressure
-     - planned
+     - passed
    * - DR-4
      - A core reset in mid-packet lets one ingress take a primitive as its header while another starts at the next frame, and the
        detectors stay paired with the wrong frames. Resetting one half of the ring crossing makes a message be applied twice.
@@ -50,7 +51,7 @@ stands as planned. Testbench runs are named by their test name (``+test=``).
        Either reset clears both halves of the crossing, and ``ring_in_ready`` stays low until both domains are out of reset. A
        message is never replayed (see also R2-3).
      - reset_core, reset_ring, reset_min
-     - planned
+     - passed
    * - DR-5
      - Stream 0 is in frame 10 and stream 3 in frame 9 when the reference moves from 0 to 3. Applied at each stream's own
        boundary, both queue frame 10, memory 8 has two writers and every later frame is read one slot off.
@@ -58,7 +59,7 @@ stands as planned. Testbench runs are named by their test name (``+test=``).
      - The change applies from frame S, one more than the highest frame opened on any stream. The old reference queues the
        frames below S and the new one the frames from S. The global enable follows the same rule.
      - refchange
-     - planned
+     - passed
    * - DR-6
      - A 480-bit candidate needs about 92% of the 520 vertical tracks of a 160 um builder channel before pin access, power and
        logic, and 481 pins take 78% of the met3 tracks on a 420 um partition edge.
@@ -106,21 +107,21 @@ stands as planned. Testbench runs are named by their test name (``+test=``).
      - None. The previous slot may already be reused and the next frame is not complete. The neighbor stays inside the frame
        and the specification states the loss.
      - masks (references at bins 0 and 255), reference model tests
-     - planned
+     - passed
    * - DR-12
      - With one segment counter per ingress, slot 0 is only ever cleared in segments 0, 2, 4 and 6, and an old word aliases on the
        eighth reuse.
      - serious
      - Each slot keeps its own segment counter.
      - scrub
-     - planned
+     - passed
    * - R2-1
      - When the reference detector changes, the old reference A is still writing frame N into memory 8 while the new reference B
        already writes N + 1 = S, so the queue has two writers.
      - serious
      - The new reference stream holds its header of frame S until the old one has closed frame S - 1.
      - refchange
-     - planned
+     - passed
    * - R2-2
      - Clearing a segment before admitting the next header adds 32 cycles to each 665-cycle frame. The period becomes 697 cycles,
        2.1 cycles per candidate, and every input stalls at the required rate.
@@ -128,28 +129,28 @@ stands as planned. Testbench runs are named by their test name (``+test=``).
      - The segment is cleared while the frame is written, in write cycles that folding does not use, skipping bins already
        written. The frame closes only once the segment is clear, and admission waits only for the builder's release.
      - workload (input stalls, candidate interval), scrub
-     - planned
+     - passed
    * - R2-3
      - After a ring reset alone, the response of an old message answers the next read.
      - serious
      - The core-side ring master is reset by the core reset only, keeps one message in flight, and discards the response of a
        message that the ring reset orphaned. A write that has reached the stations takes effect.
      - reset_ring, reset_min
-     - planned
+     - passed
    * - R2-4
      - After a core reset alone, the tail of a ring message is taken as a new message.
      - serious
      - The ring side forwards a message only when ``ring_in_last`` falls on the seventh byte, and drops anything else up to and
        including its last byte.
      - reset_core, ring
-     - planned
+     - passed
    * - R2-5
      - A core reset within a chunk joins it to the next chunk, so the serializer sees a chunk of 52 beats.
      - serious
      - After every core reset the block first sends one restart record with ``req_tlast`` and ``req_tuser`` set. The interrupted
        frame is discarded.
      - reset_core, chunks
-     - planned
+     - passed
    * - R2-6
      - One frame number far ahead on one stream makes that stream close every frame up to it as empty, one frame period each,
        which stops the trigger for hours.
@@ -157,4 +158,4 @@ stands as planned. Testbench runs are named by their test name (``+test=``).
      - A first frame number, or a header ahead of the expected one, is taken only when the same stream's previous header was one
        less, or, for E + 1, when the previous packet was dropped.
      - errors
-     - planned
+     - passed
