@@ -19,10 +19,13 @@ SRAM_LEF := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 # RTL of a level, from its design description (or LEVEL_FILES on the command line)
 design_files = $(or $($(1)_FILES),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null))
 
-# The last layout stage of each level, and the one that the views come from
-mask_eval_LAST := place
-mask_eval_VIEWS_FROM := place
-l0tp_top_LAST := 4_place
+# The last layout stage of each level, the one that the views come from,
+# and the placed stage that the floorplan check reads
+mask_eval_LAST := final
+mask_eval_VIEWS_FROM := final
+mask_eval_PLACED := place
+l0tp_top_LAST := 7_final
+l0tp_top_PLACED := 4_place
 
 # What the top takes from the partition and the kit
 MASK_EVAL_LEF := $(BUILD)/mask_eval/views/mask_eval.lef
@@ -31,7 +34,10 @@ l0tp_top_MACRO_LIBS := $(SRAM_LIB) $(MASK_EVAL_LIB)
 l0tp_top_MACRO_LEFS := $(SRAM_LEF) $(MASK_EVAL_LEF)
 l0tp_top_BLACKBOXES := mask_eval
 l0tp_top_NEEDS := $(MASK_EVAL_LEF) $(MASK_EVAL_LIB)
-l0tp_top_ENV := NETLIST=$(BUILD)/l0tp_top/synth/l0tp_top.v MASK_EVAL_LEF=$(MASK_EVAL_LEF) MASK_EVAL_LIB=$(MASK_EVAL_LIB)
+MASK_EVAL_FAST_LIB := $(BUILD)/mask_eval/views/mask_eval_ff_n40C_1v95.lib
+MASK_EVAL_GDS := $(BUILD)/mask_eval/final.gds
+l0tp_top_ENV := NETLIST=$(BUILD)/l0tp_top/synth/l0tp_top.v MASK_EVAL_LEF=$(MASK_EVAL_LEF) MASK_EVAL_LIB=$(MASK_EVAL_LIB) \
+  MASK_EVAL_FAST_LIB=$(MASK_EVAL_FAST_LIB)
 
 # Synthesis of a level
 define synth_rules
@@ -94,7 +100,7 @@ $(1)-picture: $(BUILD)/$(1)/$$($(1)_LAST).def
 	PICTURE_DEF=$$< PICTURE_LEFS="$$($(1)_MACRO_LEFS)" PICTURE_OUT=runs/$(1)_$$($(1)_LAST).png \
 	$$(call picture,flow/common/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
 
-$(1)-check-floorplan: $(BUILD)/$(1)/$$($(1)_LAST).def
+$(1)-check-floorplan: $(BUILD)/$(1)/$$(or $$($(1)_PLACED),$$($(1)_LAST)).def
 	$(PYTHON) scripts/check_floorplan.py --settings flow/$(1)/settings.tcl --def $$< --lef $$($(1)_MACRO_LEFS)
 
 $(1)-early: $(BUILD)/$(1)/$$($(1)_LAST).def
@@ -110,12 +116,61 @@ $(eval $(call stage_rules,mask_eval,floorplan,floorplan,$(BUILD)/mask_eval/synth
 $(eval $(call stage_rules,mask_eval,power_grid,power_grid,$(BUILD)/mask_eval/floorplan.odb))
 $(eval $(call stage_rules,mask_eval,scan,scan,$(BUILD)/mask_eval/power_grid.odb))
 $(eval $(call stage_rules,mask_eval,place,place,$(BUILD)/mask_eval/scan.odb,$(mask_eval_SDC)))
+$(eval $(call stage_rules,mask_eval,cts,cts,$(BUILD)/mask_eval/place.odb,$(mask_eval_SDC)))
+$(eval $(call stage_rules,mask_eval,route,route,$(BUILD)/mask_eval/cts.odb,$(mask_eval_SDC)))
+$(eval $(call stage_rules,mask_eval,final,final,$(BUILD)/mask_eval/route.odb))
+
+# Partition GDS: the final layout with the kit's cell layouts, and the
+# partition's pin shapes drawn on their metal layers for the top's wires
+CELL_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
+$(BUILD)/mask_eval/final.gds: $(BUILD)/mask_eval/final.def flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd def=$< -rd out=$@ -rd tech=$(CELL_PLATFORM)/sky130hd.lyt \
+	  -rd lefs="$(CELL_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CELL_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef" \
+	  -rd gds=$(CELL_GDS) -rd blocks=mask_eval > $(BUILD)/mask_eval/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/mask_eval/logs/gds.log; exit 1; }
+	@grep '^merge_gds: ' $(BUILD)/mask_eval/logs/gds.log
+
+mask_eval-gds: $(BUILD)/mask_eval/final.gds
+
+# Whole sign-off run of the partition, on its final layout
+SIGNOFF_JOBS ?= 4
+mask_eval-signoff: $(BUILD)/mask_eval/synth/mask_eval.v $(BUILD)/mask_eval/final.def $(BUILD)/mask_eval/final.gds
+	signoff run signoff/mask_eval.toml -j $(SIGNOFF_JOBS)
+
+.PHONY: mask_eval-gds mask_eval-signoff
 
 TOP_INPUTS := flow/l0tp_top/views.tcl $(l0tp_top_NEEDS)
 $(eval $(call stage_rules,l0tp_top,floorplan,1_floorplan,$(BUILD)/l0tp_top/synth/l0tp_top.v,$(TOP_INPUTS) $(l0tp_top_SDC)))
 $(eval $(call stage_rules,l0tp_top,power_grid,2_power_grid,$(BUILD)/l0tp_top/1_floorplan.odb,$(TOP_INPUTS)))
 $(eval $(call stage_rules,l0tp_top,scan,3_scan,$(BUILD)/l0tp_top/2_power_grid.odb,$(TOP_INPUTS)))
 $(eval $(call stage_rules,l0tp_top,place,4_place,$(BUILD)/l0tp_top/3_scan.odb,$(TOP_INPUTS) $(l0tp_top_SDC)))
+TOP_TIMED_INPUTS := $(TOP_INPUTS) $(MASK_EVAL_FAST_LIB) $(l0tp_top_SDC)
+$(eval $(call stage_rules,l0tp_top,cts,5_cts,$(BUILD)/l0tp_top/4_place.odb,$(TOP_TIMED_INPUTS)))
+$(eval $(call stage_rules,l0tp_top,route,6_route,$(BUILD)/l0tp_top/5_cts.odb,$(TOP_TIMED_INPUTS)))
+$(eval $(call stage_rules,l0tp_top,final,7_final,$(BUILD)/l0tp_top/6_route.odb,$(TOP_TIMED_INPUTS)))
+
+# Top GDS: the final layout with the kit's cells, the memories and the
+# partition, whose pin shapes are drawn on their metal layers
+SRAM_GDS := $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(BUILD)/l0tp_top/l0tp_top.gds: $(BUILD)/l0tp_top/7_final.def $(MASK_EVAL_GDS) flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd def=$< -rd out=$@ -rd tech=$(CELL_PLATFORM)/sky130hd.lyt \
+	  -rd lefs="$(CELL_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CELL_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(BUILD)/l0tp_top/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(BUILD)/l0tp_top/mask_eval.lef" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS) $(MASK_EVAL_GDS)" -rd blocks=mask_eval > $(BUILD)/l0tp_top/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/l0tp_top/logs/gds.log; exit 1; }
+	@grep '^merge_gds: ' $(BUILD)/l0tp_top/logs/gds.log
+
+l0tp_top-gds: $(BUILD)/l0tp_top/l0tp_top.gds
+
+# Whole sign-off run of the top, on its final layout; the partition's run
+# comes first
+l0tp_top-signoff: $(BUILD)/l0tp_top/synth/l0tp_top.v $(BUILD)/l0tp_top/7_final.def $(BUILD)/l0tp_top/l0tp_top.gds
+	signoff run signoff/l0tp_top.toml -j $(SIGNOFF_JOBS)
+
+.PHONY: l0tp_top-gds l0tp_top-signoff
 
 # Power grid picture of the top, memory and partition straps on met4 and met5
 l0tp_top-grid-picture: $(BUILD)/l0tp_top/2_power_grid.def
@@ -137,11 +192,215 @@ check-floorplan-fails: $(BUILD)/mask_eval/$(mask_eval_LAST).def
 	@echo "check_floorplan failed the damaged layout, as it must"
 
 # Stages of the level named by LEVEL
-synth floorplan power_grid scan place views picture check-floorplan early:
+synth floorplan power_grid scan place cts route final gds views picture check-floorplan early:
 	$(MAKE) $(LEVEL)-$@
 
 clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
-.PHONY: FORCE synth floorplan power_grid scan place views picture check-floorplan early check-floorplan-fails
+.PHONY: FORCE synth floorplan power_grid scan place cts route final gds views picture check-floorplan early \
+  check-floorplan-fails
+
+# Own checks of the layouts
+#
+# Each check prints what it reads and judges, and fails on a figure over its
+# limit or on anything that keeps it from running. The checks read the layouts
+# as they stand and never rebuild them. Flat timing, the clock tree and the
+# port budgets read the netlists and parasitics that sign-off extracted into
+# SIGNOFF_OUT (FLAT_FROM=signoff). Before sign-off has run, FLAT_FROM=layout
+# times an export of each level's last layout with parasitics estimated from
+# the placement, and ideal clocks unless FLAT_CLOCKS=propagated.
+
+CHECKS := $(BUILD)/checks
+EQUIV = $(if $(realpath $(BUILD)),$(realpath $(BUILD))/checks/equiv,$(error $(BUILD) is missing))
+SIGNOFF_OUT ?= $(BUILD)/signoff
+FLAT_FROM ?= signoff
+FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+FLAT_SCENES := $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_FOLDERS := $(addprefix $(CHECKS)/flat/,$(FLAT_SCENES))
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SLOW_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(SLOW_CORNER).lib
+
+ifeq ($(FLAT_FROM),signoff)
+flat_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+FLAT_PARASITICS := extracted
+FLAT_CLOCKS := propagated
+FLAT_NEEDS :=
+else ifeq ($(FLAT_FROM),layout)
+flat_netlist = $(CHECKS)/$(1)/layout/final.v
+flat_spef = $(CHECKS)/$(1)/parasitics/estimate.spef
+FLAT_PARASITICS := estimated
+FLAT_CLOCKS ?= ideal
+FLAT_NEEDS := mask_eval-export l0tp_top-export
+else
+$(error FLAT_FROM is $(FLAT_FROM), not signoff or layout)
+endif
+
+# Show a session's progress lines and fail with it. $(1) log
+session_result = status=$$?; grep -E '^[a-z_]+: ' $(1) | grep -v '^generated-by'; \
+  test $$status -eq 0 || { tail -5 $(1); exit 1; }
+simulation_result = status=$$?; grep -E '(xprop|scan_shift): ' $(1); test $$status -eq 0
+
+# Netlist and estimated parasitics of a level's last layout
+define export_rules
+$(1)-export:
+	@mkdir -p $(CHECKS)/$(1)
+	@EXPORT_DB=$(BUILD)/$(1)/$$($(1)_LAST).odb EXPORT_OUT=$(CHECKS)/$(1) \
+	$$(call check_session,scripts/export_layout.tcl,$(CHECKS)/$(1)/export.log); \
+	$$(call session_result,$(CHECKS)/$(1)/export.log)
+
+.PHONY: $(1)-export
+endef
+
+# Flat timing session of one mode and corner
+define flat_rules
+flat-$(1): $(FLAT_NEEDS)
+	@mkdir -p $(CHECKS)/flat/$(1)
+	@rm -f $(CHECKS)/flat/$(1)/*.tsv
+	@FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(patsubst func_%,%,$(patsubst shift_%,%,$(1))) \
+	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_OUT=$(CHECKS)/flat/$(1) \
+	FLAT_TOP_NETLIST=$$(call flat_netlist,l0tp_top) FLAT_PARTITION_NETLIST=$$(call flat_netlist,mask_eval) \
+	FLAT_TOP_SPEF=$$(call flat_spef,l0tp_top,$(patsubst func_%,%,$(patsubst shift_%,%,$(1)))) \
+	FLAT_PARTITION_SPEF=$$(call flat_spef,mask_eval,$(patsubst func_%,%,$(patsubst shift_%,%,$(1)))) \
+	$$(call check_session,scripts/flat_session.tcl,$(CHECKS)/flat/$(1)/session.log); \
+	$$(call session_result,$(CHECKS)/flat/$(1)/session.log)
+
+.PHONY: flat-$(1)
+endef
+
+# Scan shift through every chain of a level's last layout
+# $(1) level, $(2) netlists, $(3) more tracing options, $(4) simulation options
+define scan_rules
+check-scan-shift-$(1): $(1)-export $(if $(filter l0tp_top,$(1)),mask_eval-export)
+	@mkdir -p $(CHECKS)/scan/$(1)
+	$(PYTHON) scripts/scan_chains.py --netlist $(CHECKS)/$(1)/layout/final.v --top $(1) $(3) \
+	  --plusargs $(CHECKS)/scan/$(1)/chains.f
+	@printf '%s\n' -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(2) tb/scan_shift_tb.sv \
+	  -f $(CHECKS)/scan/$(1)/chains.f > $(CHECKS)/scan/$(1)/files.f
+	@$$(call check_simulation,$(CHECKS)/scan/$(1)/files.f,scan_shift_tb,$(CHECKS)/scan/$(1)/simulation.log,$(4)); \
+	$$(call simulation_result,$(CHECKS)/scan/$(1)/simulation.log)
+
+.PHONY: check-scan-shift-$(1)
+endef
+
+# Equivalence of a level's last layout netlist to its RTL
+# $(1) level, $(2) Liberty files, $(3) black boxes, $(4) clocks, $(5) more job options
+define equiv_rules
+check-equiv-$(1): $(1)-export
+	@mkdir -p $$(EQUIV)/$(1)/in
+	@$$(call equiv_reference,$(1),$(2),$(3),$$(EQUIV)/$(1)/in/ref.v,$$(call design_files,$(1))) \
+	  || { cat $$(EQUIV)/$(1)/in/ref.v.log; exit 1; }
+	$$(equiv_job) --top $(1) --netlist $(CHECKS)/$(1)/layout/final.v --stages $(BUILD)/$(1)/synth/reports/stages \
+	  --work $$(EQUIV)/$(1) --lib $(2) --clock $(4) --remove-port scan_out $(5)
+	@echo "equivalence: $(1), $$($(1)_LAST) layout against the RTL"
+	@$$(call equiv_prove,$$(EQUIV)/$(1)); status=$$$$?; $$(call equiv_verdict,$$(EQUIV)/$(1)); test $$$$status -eq 0
+
+.PHONY: check-equiv-$(1)
+endef
+
+$(foreach level,mask_eval l0tp_top,$(eval $(call export_rules,$(level))))
+$(foreach scene,$(FLAT_SCENES),$(eval $(call flat_rules,$(scene))))
+$(eval $(call scan_rules,mask_eval,$(CHECKS)/mask_eval/layout/final.v,,-DSCAN_PARTITION))
+$(eval $(call scan_rules,l0tp_top,$(SRAM_MODEL) $(CHECKS)/mask_eval/layout/final.v $(CHECKS)/l0tp_top/layout/final.v,\
+  --partition $(CHECKS)/mask_eval/layout/final.v,))
+$(eval $(call equiv_rules,mask_eval,$(SLOW_CELL_LIB),,clk,))
+$(eval $(call equiv_rules,l0tp_top,$(SLOW_CELL_LIB) $(SRAM_LIB),mask_eval,clk ring_clk,--tie-box-pin mask_eval/scan_in))
+
+# Flat timing, clock tree and port budgets across both levels
+flat-figures: $(addprefix flat-,$(FLAT_SCENES))
+
+check-flat-timing: flat-figures
+	$(PYTHON) scripts/flat_timing.py $(FLAT_FOLDERS)
+
+check-clock-tree: flat-figures
+	$(PYTHON) scripts/clock_tree.py $(FLAT_FOLDERS)
+
+check-port-budgets: flat-figures
+	$(PYTHON) scripts/port_budgets.py $(FLAT_FOLDERS)
+
+# Routing layers of both levels; the top's clock nets may use met5
+check-layers:
+	$(PYTHON) scripts/check_layers.py --def $(BUILD)/l0tp_top/$(l0tp_top_LAST).def --clock-top-layer met5
+	$(PYTHON) scripts/check_layers.py --def $(BUILD)/mask_eval/$(mask_eval_LAST).def
+
+# IR drop of both levels from their sign-off reports
+check-ir-split:
+	$(PYTHON) scripts/ir_split.py --top $(SIGNOFF_OUT)/l0tp_top/report.json \
+	  --partition $(SIGNOFF_OUT)/mask_eval/report.json
+
+# Unknown control outputs after reset, in the top's RTL
+$(CHECKS)/xprop/files.f: FORCE
+	@mkdir -p $(CHECKS)/xprop
+	@printf '%s\n' $(call design_files,l0tp_top) -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  $(SRAM_MODEL) tb/xprop_tb.sv > $@
+
+check-xprop: $(CHECKS)/xprop/files.f
+	@$(call check_simulation,$<,xprop_tb,$(CHECKS)/xprop/simulation.log,); \
+	$(call simulation_result,$(CHECKS)/xprop/simulation.log)
+
+check-scan-shift: check-scan-shift-mask_eval check-scan-shift-l0tp_top
+check-equiv: check-equiv-mask_eval check-equiv-l0tp_top
+
+checks: check-flat-timing check-clock-tree check-port-budgets check-layers check-ir-split check-xprop check-scan-shift \
+  check-equiv
+
+.PHONY: flat-figures check-flat-timing check-clock-tree check-port-budgets check-layers check-ir-split check-xprop \
+  check-scan-shift check-equiv checks
+
+# Bad inputs that each check must fail
+BAD := $(CHECKS)/bad
+
+check-scripts-fail:
+	$(PYTHON) -m pytest -q scripts/test_checks.py
+
+# The flat session without the top's parasitics
+check-flat-fails: mask_eval-export l0tp_top-export
+	@mkdir -p $(BAD)/flat
+	@if FLAT_MODE=func FLAT_CORNER=$(SLOW_CORNER) FLAT_CLOCKS=ideal FLAT_PARASITICS=extracted FLAT_OUT=$(BAD)/flat \
+	  FLAT_TOP_NETLIST=$(CHECKS)/l0tp_top/layout/final.v FLAT_PARTITION_NETLIST=$(CHECKS)/mask_eval/layout/final.v \
+	  FLAT_TOP_SPEF=$(BAD)/flat/missing.spef FLAT_PARTITION_SPEF=$(CHECKS)/mask_eval/parasitics/estimate.spef \
+	  $(call check_session,scripts/flat_session.tcl,$(BAD)/flat/session.log); then \
+	  echo "the flat session ran without the top's parasitics"; exit 1; fi
+	grep "missing.spef (FLAT_TOP_SPEF) is missing" $(BAD)/flat/session.log
+	@echo "the flat session failed without the top's parasitics, as it must"
+
+# The unknown-value run with the resets never asserted
+check-xprop-fails: $(CHECKS)/xprop/files.f
+	@mkdir -p $(BAD)
+	@if $(call check_simulation,$<,xprop_tb,$(BAD)/xprop.log,+skip_reset); then \
+	  echo "the unknown-value run passed without a reset"; exit 1; fi
+	grep -m 3 "is unknown" $(BAD)/xprop.log
+	@echo "the unknown-value run failed without a reset, as it must"
+
+# The partition's chain cut in the middle, and its shift run told a length one too long
+check-scan-shift-fails: check-scan-shift-mask_eval
+	@mkdir -p $(BAD)/scan
+	$(PYTHON) tests/cases/checks/damage_netlist.py cut-scan $(CHECKS)/mask_eval/layout/final.v $(BAD)/scan/cut.v
+	@if $(PYTHON) scripts/scan_chains.py --netlist $(BAD)/scan/cut.v --top mask_eval > $(BAD)/scan/trace.log; then \
+	  echo "the chain tracer passed a cut chain"; exit 1; fi
+	grep "the chain stops" $(BAD)/scan/trace.log
+	@awk -F= '/^\+chain_length0=/ { print $$1 "=" $$2 + 1; next } { print }' $(CHECKS)/scan/mask_eval/chains.f \
+	  > $(BAD)/scan/chains.f
+	@sed 's|$(CHECKS)/scan/mask_eval/chains.f|$(BAD)/scan/chains.f|' $(CHECKS)/scan/mask_eval/files.f > $(BAD)/scan/files.f
+	@if $(call check_simulation,$(BAD)/scan/files.f,scan_shift_tb,$(BAD)/scan/simulation.log,-DSCAN_PARTITION); then \
+	  echo "the shift run passed with a wrong chain length"; exit 1; fi
+	grep "chain 0 FAIL" $(BAD)/scan/simulation.log
+	@echo "the scan checks failed the cut chain and the wrong length, as they must"
+
+# The partition's netlist with the drivers of two output bits swapped
+check-equiv-fails: mask_eval-export
+	@mkdir -p $(EQUIV)/mask_eval.damaged/in
+	$(PYTHON) tests/cases/checks/damage_netlist.py swap-outputs $(CHECKS)/mask_eval/layout/final.v $(BAD)/mask_eval.v
+	@$(call equiv_reference,mask_eval,$(SLOW_CELL_LIB),,$(EQUIV)/mask_eval.damaged/in/ref.v,$(call design_files,mask_eval))
+	$(equiv_job) --top mask_eval --netlist $(BAD)/mask_eval.v --stages $(BUILD)/mask_eval/synth/reports/stages \
+	  --work $(EQUIV)/mask_eval.damaged --lib $(SLOW_CELL_LIB) --clock clk --remove-port scan_out
+	@if $(call equiv_prove,$(EQUIV)/mask_eval.damaged); then echo "the proof passed a damaged netlist"; exit 1; fi
+	@$(call equiv_verdict,$(EQUIV)/mask_eval.damaged)
+	@echo "the equivalence check failed the damaged netlist, as it must"
+
+checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails
+
+.PHONY: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails checks-fail

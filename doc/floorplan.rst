@@ -6,18 +6,66 @@ the memory field, leave it as checked words for the candidate builder, cross to 
 return as mask results to the resolver, which drives the request pins on the east edge. The clock enters at the west end of the
 south edge, where the ring, scan and reset pins also sit.
 
-The flow builds the floorplan in four stages, each a script in ``flow/l0tp_top/`` that writes an ODB and a DEF to
-``build/l0tp_top/``: ``floorplan.tcl`` (``1_floorplan``), ``power_grid.tcl`` (``2_power_grid``), ``scan.tcl`` (``3_scan``) and
-``place.tcl`` (``4_place``). Every size and margin that the scripts and the floorplan check use is in
-``flow/l0tp_top/settings.tcl``. The scripts find the memories, the partitions and the supply bands by query, so you change the
-floorplan there and not in the scripts. Run the stages with ``make l0tp_top-place``.
+The flow builds the top in seven stages, each a script in ``flow/l0tp_top/`` that writes an ODB and a DEF to
+``build/l0tp_top/``:
+
+.. list-table:: Layout stages of the top
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+     - Make target
+   * - Floorplan and pins
+     - ``floorplan.tcl``
+     - ``1_floorplan``
+     - ``l0tp_top-floorplan``
+   * - Power grid
+     - ``power_grid.tcl``
+     - ``2_power_grid``
+     - ``l0tp_top-power_grid``
+   * - Scan flip-flops
+     - ``scan.tcl``
+     - ``3_scan``
+     - ``l0tp_top-scan``
+   * - Placement and scan chains
+     - ``place.tcl``
+     - ``4_place``
+     - ``l0tp_top-place``
+   * - Clock trees and repair
+     - ``cts.tcl``
+     - ``5_cts``
+     - ``l0tp_top-cts``
+   * - Routing, antennas and repair
+     - ``route.tcl``
+     - ``6_route``
+     - ``l0tp_top-route``
+   * - Final layout, netlist and parasitics
+     - ``final.tcl``
+     - ``7_final``
+     - ``l0tp_top-final``
+
+``make l0tp_top-gds`` merges the final layout with the kit's cells, the memories and the partition into
+``build/l0tp_top/l0tp_top.gds`` (``flow/common/merge_gds.py``, run by KLayout), and ``make l0tp_top-signoff`` runs the
+sign-off command on it. Every size and margin that the scripts and the floorplan check use is in
+``flow/l0tp_top/settings.tcl``. The scripts find the memories, the partitions, the supply bands and the clock strips by query,
+so you change the floorplan there and not in the scripts.
+
+The top reads the partition's abstract and timing views from ``build/mask_eval/views/``. The partition's own make rules
+rebuild them when its layout changes, so while the partition is being worked on you build the top against the views as they
+stand: give make ``-o`` with the partition's view and GDS files, for example
+``make -o build/mask_eval/views/mask_eval.lef -o build/mask_eval/views/mask_eval_ss_100C_1v60.lib
+-o build/mask_eval/views/mask_eval_tt_025C_1v80.lib -o build/mask_eval/views/mask_eval_ff_n40C_1v95.lib
+-o build/mask_eval/final.gds l0tp_top-gds``.
 
 Outline
 -------
 
-The die is 2,980 x 2,290 um (6.82 mm2, 1.30:1), with the core 10 um inside it. The height comes from the memory column: three
-memories of 683.1 um and two row gaps of 69.0 um take 2,187.3 um, and about 40 um of margin above and below carries east-west
-wiring. The width is 1.3 times the height, and the regions below fill it.
+The die is 2,980 x 2,340 um (6.97 mm2, 1.27:1), with the core 10 um inside it. The height comes from the memory column:
+three memories of 683.1 um and row gaps of 82.8 and 110.4 um take 2,242.5 um, and 38.8 um of margin above and below carries
+the rest of the east-west wiring. The plan's 2,290 um left row gaps of 69 um, which the wiring across the memory field
+overfilled (see the run record *Top level: routability of the memory field*). The width stays as planned, and the regions
+below fill it.
 
 .. list-table:: Regions from west to east
    :header-rows: 1
@@ -27,16 +75,17 @@ wiring. The width is 1.3 times the height, and the regions below fill it.
      - Contents
    * - Ingress strip
      - 160
-     - Stream pins and their registers, ingress units of the west column, ring interface and reset synchronizers at the south end
+     - Stream pins and their registers, ingress units of the west column
    * - Memory field
      - 3 x 416.54 and two column channels
-     - Nine memories in three columns of three, each ingress unit at its memory's write side, each read port at its read side
+     - Nine memories in three columns of three, each writer at its memory's write side, each read port at its read side
    * - Column channels
      - at least 120, now 169 each
-     - Read ports of the column to the west, ingress units of the column to the east
+     - Read ports of the column to the west, ingress units of the column to the east, and in the east channel the
+       reference queue and frame control
    * - Builder channel
      - at least 240, now 289
-     - Read ports of the east column, reference queue, builder, candidate register and the 256-bit candidate trunk
+     - Read ports of the east column, builder, candidate register and the 256-bit candidate trunk
    * - Partition column
      - the partition's width, now 770.04
      - Four partitions in one orientation (R0), stacked with channels of at most 100 um
@@ -45,10 +94,8 @@ wiring. The width is 1.3 times the height, and the regions below fill it.
      - Resolver, request FIFO, chunker and output stage beside the east pins
 
 The column channels and the builder channel have the widths of the plan as their least widths. Whatever the partitions leave
-beyond the 150 um resolver strip is shared equally among these three channels. With 120 um column channels a trial global route
-left 8% of the die over its capacity, up to 232% at the mouth where the west column channel meets the first row gap. With the
-same netlist and 180 um channels it left none. If the
-partitions grow beyond 150 um wider than their present 770 um, the floorplan stage stops with an error.
+beyond the 150 um resolver strip is shared equally among these three channels. If the partitions grow beyond 150 um wider than
+their present 770 um, the floorplan stage stops with an error.
 
 Memories
 --------
@@ -64,11 +111,11 @@ edge, ``addr1[8:7]`` on the west edge, and ``clk1`` and ``addr1[1:0]`` on the ea
      - West column
      - Middle column
      - East column
-   * - North (1,553.30)
+   * - North (1,608.50)
      - ``u_mem_2``
      - ``u_mem_5``
      - ``u_mem_7``
-   * - Middle (801.20)
+   * - Middle (815.00)
      - ``u_mem_1``
      - ``u_mem_4``
      - ``u_mem_8`` (reference queue)
@@ -78,9 +125,10 @@ edge, ``addr1[8:7]`` on the west edge, and ``clk1`` and ``addr1[1:0]`` on the ea
      - ``u_mem_6``
 
 Each top edge sits 0.8 um above a multiple of 6.9 um, the global router's cell size, because columns of these memories routed
-with that offset and overflowed with offsets of 2.5 and 3.6 um. The row pitch is therefore the memory height and the planned
-70 um gap rounded down to a multiple of 6.9 um: 752.1 um (109 x 6.9), which leaves row gaps of 69.0 um. The column is centred
-on the core, which leaves 38.2 um below the south row and 43.0 um above the north row.
+with that offset and overflowed with offsets of 2.5 and 3.6 um. Each row pitch is therefore the memory height and its gap
+rounded down to a multiple of 6.9 um: 765.9 um for the lower gap (83 um asked, 82.8 um kept) and 793.5 um for the upper one
+(111 um asked, 110.4 um kept). West of the east column the upper gap carries more of the wiring than the lower one, because the
+reference queue and frame control sit beside the middle row and the north row's units reach them through it.
 
 Partitions
 ----------
@@ -98,10 +146,16 @@ field carry all the east-west wiring across the field, so their middles are cove
 15 um along each memory edge stays open for the drivers of the control and address pins there. The channels between partitions
 are covered by soft blockages too. The blockages are soft because hard ones would make the well taps under them illegal.
 
-The registers of each ingress unit are held in a 60 um strip along the west edge of its memory, and the registers of each read
-port (``u_cand_builder.g_port[k]``) in a 60 um strip along the east edge of memory k. The read data leaves the memory after the
-falling edge and has half a cycle to reach its capture register, and the read ports missed that by up to 0.06 ns when they were
-left free.
+The registers of each memory's writer are held in a 60 um strip along the west edge of the memory, and the registers of each
+read port (``u_cand_builder.g_port[k]``) in a 60 um strip along its east edge. The writers are the ingress units for memories 0
+to 7 and, for memory 8, the reference queue together with frame control, because both select among the primitive registers of
+all eight ingress units and, held together, share those wires. The read data leaves the memory after the falling edge and has
+half a cycle to reach its capture register, and the read ports missed that by up to 0.06 ns when they were left free.
+
+Buffers that the placement repair puts behind a held register join its region, so the placement stage releases every cell but
+the held registers before legalizing. Without that, the legalizer pulled such buffers into their regions from up to 2 mm
+away. The placement stage also puts a buffer on every port that switches, and pads tie cells by a site on each side, because
+a tie cell against some neighbours breaks the npc.2 rule.
 
 Pins
 ----
@@ -114,7 +168,7 @@ Pins
      - Contents
    * - West
      - 280
-     - Eight streams of 35 pins, each in a window at the height of the memory or corridor that it feeds
+     - Eight streams of 35 pins, each in a window beside the memory or the corridor that its wires take
    * - East
      - 68
      - Request stream
@@ -125,7 +179,36 @@ Pins
      - 0
      -
 
-Horizontal pins are on met3 and vertical pins on met2. Even the west edge uses only 8% of its 3,336 met3 tracks.
+A stream of the west column enters beside its memory. A stream of the middle or east column crosses the west column in a
+corridor, and its window faces that corridor, so that the crossings are shared out among the corridors:
+
+.. list-table:: Stream pin windows on the west edge
+   :header-rows: 1
+
+   * - Stream
+     - Window (um)
+     - Crosses the west column in
+   * - 6, 3
+     - 10.9 to 190.9, 190.9 to 370.9
+     - the south margin
+   * - 0
+     - 370.9 to 732.2
+     - (west column, south row)
+   * - 4
+     - 732.2 to 912.2
+     - the lower row gap
+   * - 1
+     - 912.2 to 1,498.1
+     - (west column, middle row)
+   * - 2
+     - 1,498.1 to 1,968.3
+     - (west column, north row)
+   * - 5, 7
+     - 1,968.3 to 2,148.3, 2,148.3 to 2,328.3
+     - the north margin
+
+The upper row gap is thereby left to the words, primitives and frame numbers that run between the memory rows and the east
+channel and builder channel. Horizontal pins are on met3 and vertical pins on met2.
 
 Track budgets
 -------------
@@ -133,45 +216,33 @@ Track budgets
 Signals use met1 to met4. met5 carries power and the clock trunk.
 
 The memories block met1 to met4, so the east-west wiring across the memory field runs in the two row gaps and the two margins,
-on met1 and met3. Followpin rails take about two of the eight met1 tracks of every row in them.
+on met1 and met3, about 27 tracks to a 6.9 um routing cell.
 
 .. list-table:: East-west tracks across one memory column
    :header-rows: 1
 
    * - Corridor
      - Height (um)
-     - met1
-     - met3
      - Tracks
    * - South margin
-     - 38.2
-     - 86
-     - 56
-     - 142
-   * - Row gap 1
-     - 69.0
-     - 158
-     - 101
-     - 259
-   * - Row gap 2
-     - 69.0
-     - 158
-     - 101
-     - 259
+     - 38.8
+     - about 150
+   * - Lower row gap
+     - 82.8
+     - about 320
+   * - Upper row gap
+     - 110.4
+     - about 430
    * - North margin
-     - 43.0
-     - 98
-     - 63
-     - 161
+     - 38.8
+     - about 150
    * - All
      -
-     -
-     -
-     - 821
+     - about 1,050
 
-The plan's demand across the east column is the checked 28-bit words of six memories (168 nets), and across the west column the
-primitive streams of the middle and east columns (175 nets). On the placed design, counted through buffers, 281 nets cross the
-middle of the west column, 443 the middle column and 317 the east column, which is 34% to 54% of the tracks above.
+On a placed design, counted from the global routes at the middle of each memory column, the crossings were 555 to 600 at the
+west column, 660 to 700 at the middle column and 500 to 590 at the east column. The upper row gap took 250 to 350 of them west
+of the east column, and the lower gap 200 to 260 at the east column.
 
 The candidate trunk runs north and south in the builder channel. At its least width of 240 um the channel has 521 met2 and 260
 met4 tracks (781 in all), and at the present 289 um it has 942, less about 30 met4 tracks under the power straps. The 256 trunk
@@ -184,8 +255,8 @@ Supplies are ``VDD`` and ``VSS``. The memories bring ``vccd1`` and ``vssd1``, wh
 
 - met1 followpin rails, 0.48 um wide, on every row;
 - met4 straps 1.6 um wide at a 27.14 um pitch, outside the macros;
-- met5 straps 1.6 um wide over the whole core, at a pitch of 32.7 um, which is the memory row pitch over 23;
-- met5 straps over the four met4 supply bands of every memory;
+- met5 straps 1.6 um wide over the whole core, now at a pitch of 30.50 um;
+- met5 straps over the four met4 supply bands of every memory row;
 - vias from met5 to the met4 supply pins of every partition.
 
 Turned R270, each memory's met4 supply bands run east and west along its north and south edges, parallel to met5, so a regular
@@ -210,49 +281,60 @@ met5 pattern would miss them. The power grid stage reads the band positions from
      - ``VSS``
      - 680.87
 
-The regular met5 pattern is offset so that one of its ground straps lies on the outer south band of every memory row, which the
-pitch of a 23rd of the row pitch makes possible. The other three bands of each row get straps of their own that run the width of
-the core, so that they cross the met4 straps in every column channel and the builder channel. They get a via at every crossing
-with a met4 strap of their net, and every 10 um along the memory bands under them. The power and ground bands of a pair lie
-1.8 um apart, which the met5 spacing of 1.6 um allows but the grid generator refuses (it keeps about 3.3 um between straps of
-different nets), so the power grid stage adds these straps after the grid generator, and ``check_power_grid`` then checks both
-nets.
+The power and ground bands of a pair lie 1.8 um apart, which the met5 spacing of 1.6 um allows but the grid generator refuses
+(it keeps about 3.3 um between straps of different nets). So the grid generator lays only the regular met5 straps, and the
+power grid stage then draws a strap over each band, the width of the core, with a via at every crossing with a met4 strap of its
+net and every 10 um along the memory bands under it. The regular pattern is offset so that one of its ground straps lies on the
+lowest ground band, and its pitch is the finest from 30 um up that keeps every band either on a regular ground strap or
+3.2 um clear of the regular straps of both nets. ``check_power_grid`` then checks both nets.
 
-All met5 straps are pins of the block. Static IR drop has not been analyzed yet.
+All met5 straps are pins of the block.
 
-Scan
-----
+Clock trees
+-----------
 
-Every flip-flop of the top is swapped for its scan twin after the floorplan, and the chains are stitched by location after
-global placement. Chains 0 to 3 run on ``clk`` and chain 4 on ``ring_clk``, so no chain mixes domains. The core flip-flops are
-split by height into four groups, and chain c runs from ``scan_in[c]`` through the group beside partition c, through the
-partition's own chain, and out at ``scan_out[c]``. Within a group the chain climbs and descends strips 50 um wide from west to
-east. The two stages of every synchronizer stay next to each other in their chain.
+``clk`` enters at the south-west corner. Its tree has two levels, and both are built by the tree builder:
 
-.. list-table:: Chains of the present placement
-   :header-rows: 1
+- The sinks are sorted into vertical strips free of macros, found from the macro columns: the ingress strip, the two column
+  channels, the builder channel and the resolver strip. A sink above a macro column, in a row gap or a margin, joins the nearer
+  strip, and a strip with fewer than 50 sinks gives them to the nearest strip with more. Each strip gets a tap buffer in the
+  lower row gap, and a tree of its own below the tap. Clock buffers stand at most 450 um apart, and the tree aims at 0.19 ns
+  of slew at the register pins at the slow corner, which keeps them under 150 ps at the typical one.
+- The trunk from the clock pin to the taps is built next, with the strip trees held, and the tree builder balances it with the
+  time behind each tap. The taps all sit in the lower row gap, so the trunk runs along the gap and is routed as it was priced.
+  Its nets above the leaves may use met5.
 
-   * - Chain
-     - Clock
-     - Top flip-flops
-   * - 0 to 3
-     - ``clk``
-     - 1,931 to 1,938, and one partition each
-   * - 4
-     - ``ring_clk``
-     - 154
+The partitions' clock pins are sinks of the builder channel's tree. Their timing views give the partition's own insertion delay,
+and the tree meets each pin early by it. The tree builder takes the largest insertion delay of the view, which left the
+partition's registers about 0.3 ns ahead of the top's, so one buffer (``clkbuf_8``, for the pin's 0.14 pF) at each
+partition's clock pin delays it to the top's mean.
+
+The memories' clock pins are taken off the clock net before the trees are built, and each is then hung on the leaf net of the
+register nearest to it, so that every memory is clocked with the registers around it. Left to the tree builder, memories end
+on a tree of their own, which at a top like this one clocked them 1.5 ns before the registers.
+
+``ring_clk`` has a tree of its own for its 154 registers.
+
+Routing
+-------
+
+Signals are routed on met1 to met4, and clock nets above the leaves may use met5. The route stage runs these steps:
+
+#. A global route, which must finish without overflow, or the stage stops.
+#. Repair of slew, load, setup and hold on the global routes.
+#. A second global route of all nets, again without overflow. The repairs crowd the nets that they touch where the wires are
+   already tight, and an incremental route led some of them round the row gaps over more than 2.5 mm.
+#. Antenna repair at a 30% ratio margin, because the memory and partition pins carry the gate area of a small cell only.
+#. Detailed routing.
+#. Up to three rounds of repair on the extracted routes, with the kit's max rules for the slow scenes and its min rules for
+   the fast ones: slew and load with a 30% margin, setup and hold in the first round, and detailed routing of the nets that
+   a round touched. A round ends the loop when no pin is over its slew or load limit.
+
+The final stage writes the database, the DEF and the netlist, extracts the routes in the same way and reports the timing of
+both modes at both corners.
 
 Status
 ------
 
-On the present netlist (31,760 cells from synthesis, ``MASKS_PER_PART`` = 5) the stages give:
-
-- ``check_power_grid`` connected on ``VDD`` and ``VSS``, and ``check_placement`` clean, macros included;
-- 51,780 placed cells besides 38,366 well taps, 65.2% of the core counted with the macros;
-- setup slack at the slow corner after placement, with ideal clocks, of +0.64 ns and no failing endpoint;
-- the project's floorplan check passed in full, and the sign-off command's early run (lock, sdc, constrained, exceptions and
-  taps) passed.
-
-A trial global route of the placed design leaves about 5% of the die over its capacity, up to three times at the south-west
-corner of ``u_mem_5``, where the middle column's write pins meet the second row gap. Clock tree, routing, IR drop and the
-sign-off run on a routed layout have not been done yet.
+See the run records *Top level: routability of the memory field*, *Top level: clock tree* and *Top level: sign-off* for the
+figures of the present layout and what remains open.

@@ -60,16 +60,21 @@ set field_east [expr {$field_west + 3 * $memory_width + 2 * $column_channel}]
 puts [format "floorplan: column channels %.2f um, builder channel %.2f um" $column_channel $builder_channel]
 
 # Put every memory top edge on the routing grid
-# The row pitch is the memory height and the planned gap, rounded down to the
-# grid, so that all three rows keep the same offset.
-set row_pitch [expr {$memory_top_grid * floor(($memory_height + $row_gap) / $memory_top_grid)}]
-set field_row_gap [expr {$row_pitch - $memory_height}]
-set column_height [expr {3 * $memory_height + 2 * $field_row_gap}]
+# Each row pitch is the memory height and its gap, rounded down to the grid,
+# so that all three rows keep the same offset.
+set row_pitches {}
+foreach gap [list $lower_row_gap $upper_row_gap] {
+  lappend row_pitches [expr {$memory_top_grid * floor(($memory_height + $gap) / $memory_top_grid)}]
+}
+set column_height [expr {$memory_height + [tcl::mathop::+ {*}$row_pitches]}]
 set centred_top [expr {($core_south + $core_north - $column_height) / 2 + $memory_height}]
 set south_top [expr {$memory_top_grid * round(($centred_top - $memory_top_offset) / $memory_top_grid) + $memory_top_offset}]
-set south_edge [expr {$south_top - $memory_height}]
-puts [format "floorplan: memory field x %.2f to %.2f um, rows at y %.2f um, pitch %.2f um, gap %.2f um" \
-  $field_west $field_east $south_edge $row_pitch $field_row_gap]
+set row_edges [list [expr {$south_top - $memory_height}]]
+foreach pitch $row_pitches {
+  lappend row_edges [expr {[lindex $row_edges end] + $pitch}]
+}
+puts [format "floorplan: memory field x %.2f to %.2f um, rows at y %s um, gaps %s um" $field_west $field_east \
+  [join [lmap y $row_edges {format %.2f $y}] ", "] [join [lmap pitch $row_pitches {format %.2f [expr {$pitch - $memory_height}]}] ", "]]
 
 # Place the memories in three columns of three
 # Detector memories fill the west and middle columns from south to north. The
@@ -79,7 +84,7 @@ set memory_slots {0 {0 0} 1 {0 1} 2 {0 2} 3 {1 0} 4 {1 1} 5 {1 2} 6 {2 0} 8 {2 1
 dict for {index slot} $memory_slots {
   lassign $slot column row
   set x [expr {$field_west + $column * ($memory_width + $column_channel)}]
-  set y [expr {$south_edge + $row * $row_pitch}]
+  set y [lindex $row_edges $row]
   place_macro -macro_name [[dict get $memories $index] getName] -location [list $x $y] -orientation R270 -exact
 }
 
@@ -114,8 +119,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_h
 # band along each memory edge stays open for the drivers of its pins. The
 # blockages are soft, so that the taps under them stay legal.
 set edges [list [expr {$core_south - $pin_band}]]
-foreach row {0 1 2} {
-  set y [expr {$south_edge + $row * $row_pitch}]
+foreach y $row_edges {
   lappend edges $y [expr {$y + $memory_height}]
 }
 lappend edges [expr {$core_north + $pin_band}]
@@ -130,12 +134,28 @@ foreach index {0 1 2} {
   create_blockage -region [list $partition_west $lower $resolver_west $upper] -soft
 }
 
-# Place the stream pins beside the memory rows
-# Each stream sits on the west edge at the height of the corridor or the
-# memory that its words take, from south to north.
-set stream_windows {6 {20 300} 0 {300 640} 3 {640 900} 1 {900 1240} 4 {1240 1500} 5 {1500 1760} 2 {1760 2040} 7 {2040 2270}}
+# Place the stream pins beside the corridors that their wires take
+# A stream of the west column enters beside its memory. A stream of the middle
+# or east column crosses the west column in a corridor: streams 3 and 6 (south
+# row) in the south margin, stream 4 (middle row) in the lower row gap, and
+# streams 5 and 7 (north row) in the north margin, which leaves the upper row
+# gap to the words and primitives that run to the builder channel and the
+# reference queue. Each crossing stream gets a window of stream_pin_span.
+set lower_gap_south [expr {[lindex $row_edges 0] + $memory_height}]
+set upper_gap_south [expr {[lindex $row_edges 1] + $memory_height}]
+set stream_windows [dict create \
+  6 [list $core_south [expr {$core_south + $stream_pin_span}]] \
+  3 [list [expr {$core_south + $stream_pin_span}] [expr {$core_south + 2 * $stream_pin_span}]] \
+  0 [list [expr {$core_south + 2 * $stream_pin_span}] $lower_gap_south] \
+  4 [list $lower_gap_south [expr {$lower_gap_south + $stream_pin_span}]] \
+  1 [list [expr {$lower_gap_south + $stream_pin_span}] $upper_gap_south] \
+  2 [list $upper_gap_south [expr {$core_north - 2 * $stream_pin_span}]] \
+  5 [list [expr {$core_north - 2 * $stream_pin_span}] [expr {$core_north - $stream_pin_span}]] \
+  7 [list [expr {$core_north - $stream_pin_span}] $core_north]]
 dict for {stream window} $stream_windows {
-  set_io_pin_constraint -pin_names [get_ports prim${stream}_*] -region left:[join $window -]
+  lassign $window low high
+  puts [format "floorplan: stream %d pins from %.1f to %.1f um" $stream $low $high]
+  set_io_pin_constraint -pin_names [get_ports prim${stream}_*] -region left:[format %.0f-%.0f $low $high]
 }
 
 # Place the other pins

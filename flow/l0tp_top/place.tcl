@@ -4,24 +4,34 @@ source flow/l0tp_top/views.tcl
 read_db $build_dir/3_scan.odb
 read_sdc constraints/l0tp_top.func.sdc
 source $rc_script
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $repair_dont_use]
+set_opt_config -copy_registers off
+set_placement_padding -masters $tie_cell -left 1 -right 1
 set_routing_layers -signal [join $signal_layers -]
+
+# Put a buffer on every port that switches
+# Sign-off wants a cell between each port and the logic behind it, and the
+# placement repair leaves ports whose nets are short without one.
+buffer_ports
 
 # Hold a group of registers in a box
 # The box is a region of its own, so that the placer keeps these registers
 # inside it while other cells may still use the room. A region of several
 # boxes made the legalizer move members by millimetres.
-proc hold_registers {name box members} {
+proc hold_cells {name box members} {
   set region [odb::dbRegion_create $::block $name]
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  puts "place: [llength $members] registers of $name held in place"
+  puts "place: [llength $members] cells of $name held in place"
 }
 
 # Sort the registers by unit
+# Memory 8 is written by the reference queue. Frame control joins it, because
+# both select among the primitive registers of all eight ingress units, and
+# held together they share one set of these wires.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set units [dict create]
@@ -30,14 +40,17 @@ foreach inst [$block getInsts] {
   if {[regexp {^u_cand_builder\.g_port\\?\[(\d+)\\?\]\.} $name -> index]} {
     dict lappend units read_port_$index $inst
   } elseif {[regexp {^u_ingress_(\d+)\.} $name -> index]} {
-    dict lappend units ingress_$index $inst
+    dict lappend units writer_$index $inst
+  } elseif {[regexp {^u_(ref_queue|frame_ctrl)\.} $name]} {
+    dict lappend units writer_8 $inst
   }
 }
 
-# Keep the ingress and the read port of each memory at its pins
-# An ingress unit writes its memory over the west pins, and the read port
-# takes the read data at the east pins. The read data leaves the memory after
-# the falling edge and has half a cycle to reach its capture register.
+# Keep the writer and the read port of each memory at its pins
+# A writer (an ingress unit or the reference queue) writes its memory over the
+# west pins, and the read port takes the read data at the east pins. The read
+# data leaves the memory after the falling edge and has half a cycle to reach
+# its capture register.
 set halo [expr {round($macro_halo * $dbu)}]
 set strip [expr {round($pin_strip * $dbu)}]
 foreach inst [$block getInsts] {
@@ -45,12 +58,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {[dict exists $units ingress_$index]} {
-    hold_registers ingress_$index [list [expr {[$box xMin] - $strip}] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]] \
-      [dict get $units ingress_$index]
+  if {[dict exists $units writer_$index]} {
+    hold_cells writer_$index [list [expr {[$box xMin] - $strip}] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]] \
+      [dict get $units writer_$index]
   }
   if {[dict exists $units read_port_$index]} {
-    hold_registers read_port_$index [list [expr {[$box xMax] + $halo}] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]] \
+    hold_cells read_port_$index [list [expr {[$box xMax] + $halo}] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]] \
       [dict get $units read_port_$index]
   }
 }
@@ -242,6 +255,26 @@ repair_design -case_ports
 
 # Repair setup at the slow corner
 repair_timing -setup
+
+# Release the repair cells from the register groups
+# Buffers that the repair puts behind a held cell join its group, and the
+# legalizer would pull them into the group's box from wherever they stand.
+set held [dict create]
+dict for {name members} $units {
+  foreach inst $members {
+    dict set held $inst 1
+  }
+}
+set released 0
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    if {![dict exists $held $inst]} {
+      $group removeInst $inst
+      incr released
+    }
+  }
+}
+puts "place: $released repair cells released from the register groups"
 
 # Legalize
 detailed_placement

@@ -40,23 +40,40 @@ foreach inst [$block getInsts] {
 }
 puts "power grid: [dict size $bands] memory supply bands"
 
-# Pick the met5 pitch from the memory rows
-# The pitch divides the row pitch, so that one offset puts a ground strap on
-# the lowest ground band of every memory row. The other bands get straps of
-# their own below.
-set memory_rows [lsort -unique -integer [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_cell} continue
-  [$inst getBBox] yMin
-}]]
-set row_pitch [expr {[lindex $memory_rows 1] - [lindex $memory_rows 0]}]
-set strap_pitch [expr {$row_pitch / 23}]
-if {$row_pitch % 23 != 0 || $strap_pitch % 10 != 0} {
-  error "power grid: memory row pitch [expr {$row_pitch / double($dbu)}] um has no 23rd on the 0.01 um grid"
-}
+# Pick the met5 pitch from the memory bands
+# Every band gets a strap of its own after the grid generator, so it must lie
+# on a regular ground strap or 3.2 um clear of the regular straps of both
+# nets. One offset puts a ground strap on the lowest ground band, and the
+# finest pitch from met5_pitch_min up that leaves every band so is taken.
 set core_south [[$block getCoreArea] yMin]
 set ground_band [lindex [lsort -integer [dict keys [dict filter $bands value $ground_net]]] 0]
-set strap_offset [expr {($ground_band - $core_south) % $strap_pitch}]
-puts [format "power grid: met5 pitch %.2f um, offset %.2f um" [expr {$strap_pitch / double($dbu)}] [expr {$strap_offset / double($dbu)}]]
+set clearance [expr {round(2 * $strap_width * $dbu)}]
+set strap_pitch 0
+for {set pitch [expr {round($met5_pitch_min * $dbu)}]} {$pitch <= round(2 * $met5_pitch_min * $dbu)} {incr pitch 20} {
+  set offset [expr {($ground_band - $core_south) % $pitch}]
+  set clear 1
+  foreach centre [dict keys $bands] {
+    set phase [expr {($centre - $core_south - $offset) % $pitch}]
+    if {$phase == 0 && [dict get $bands $centre] eq $ground_net} {
+      continue
+    }
+    set half_phase [expr {$phase % ($pitch / 2)}]
+    if {min($half_phase, $pitch / 2 - $half_phase) < $clearance} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    set strap_pitch $pitch
+    set strap_offset $offset
+    break
+  }
+}
+if {$strap_pitch == 0} {
+  error "power grid: no met5 pitch from $met5_pitch_min um clears the memory bands"
+}
+puts [format "power grid: met5 pitch %.2f um, offset %.2f um" [expr {$strap_pitch / double($dbu)}] \
+  [expr {$strap_offset / double($dbu)}]]
 
 # Lay the core grid
 define_pdn_grid -name core -voltage_domains CORE -pins met5
@@ -66,44 +83,26 @@ add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch [expr {$strap_p
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# List the bands that lie on no regular strap
-# pdngen keeps about 3.3 um between straps of different nets, while a
-# memory's power and ground bands lie 1.8 um apart, so these bands get their
-# straps after pdngen. Each must still keep the 1.6 um met5 spacing.
-set half_pitch [expr {$strap_pitch / 2}]
-set other_bands {}
-foreach centre [lsort -integer [dict keys $bands]] {
-  set phase [expr {($centre - $core_south - $strap_offset) % $strap_pitch}]
-  if {$phase == 0 && [dict get $bands $centre] eq $ground_net} {
-    continue
-  }
-  set half_phase [expr {$phase % $half_pitch}]
-  if {min($half_phase, $half_pitch - $half_phase) < 2 * $strap_width * $dbu} {
-    error "power grid: band at [expr {$centre / double($dbu)}] um lies too close to a regular met5 strap"
-  }
-  lappend other_bands $centre
-}
-
-# Join the memories and the partitions from met5
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells $sram_cell -halo $macro_halo -grid_over_boundary
-add_pdn_connect -grid memories -layers {met4 met5}
+# Join the partitions from met5
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mask_eval -halo $macro_halo -grid_over_boundary
 add_pdn_connect -grid partitions -layers {met4 met5}
 
 # Build the grid
 pdngen
 
-# Strap the other bands
-# Each strap runs the width of the core, so it meets the met4 straps in every
-# column channel. It gets a via wherever it crosses a met4 strap of its net
-# and every 10 um along the memory bands under it.
+# Strap the memory bands
+# pdngen keeps about 3.3 um between straps of different nets, while a
+# memory's power and ground bands lie 1.8 um apart, so the band straps are
+# drawn here. Each runs the width of the core, so it meets the met4 straps in
+# every column channel. It gets a via wherever it crosses a met4 strap of its
+# net and every 10 um along the memory bands under it.
 set tech [[ord::get_db] getTech]
 set met5 [$tech findLayer met5]
 set via [$tech findVia M4M5_PR]
 set via_reach [expr {[[$via getBBox] getDY] / 2}]
 set half_width [expr {round($strap_width * $dbu / 2)}]
 set core [$block getCoreArea]
-foreach centre $other_bands {
+foreach centre [lsort -integer [dict keys $bands]] {
   set net [$block findNet [dict get $bands $centre]]
   set crossings {}
   foreach wire [$net getSWires] {

@@ -1,19 +1,24 @@
 # Top-level settings
 
 # Outline
-# 1.3:1. The height holds the memory column and its margins, and the
-# regions from west to east fill the width inside a 10 um margin.
-set die_area {0 0 2980 2290}
-set core_area {10 10 2970 2280}
+# About 1.3:1 and under 7 mm2. The height holds the memory column, its row
+# gaps and its margins, and the regions from west to east fill the width
+# inside a 10 um margin.
+set die_area {0 0 2980 2340}
+set core_area {10 10 2970 2330}
 set aspect_range {1.25 1.35}
 set place_utilization_max 0.75
 
 # Regions, west to east, in um
 # The channels are the least widths. Width that the partitions leave is
-# shared among the column and builder channels.
+# shared among the column and builder channels. The row gaps carry most of
+# the east-west wiring across the memory field, which at the plan's 70 um
+# filled them. The upper gap carries more of it west of the east column, so
+# it is the wider one.
 set ingress_width 160
 set column_channel 120
-set row_gap 70
+set lower_row_gap 83
+set upper_row_gap 111
 set builder_channel 240
 set partition_channel 100
 set resolver_width 150
@@ -33,6 +38,7 @@ set pins_west {prim*}
 set pins_east {req_*}
 set pins_south {clk rst_n ring_* scan_*}
 set pins_north {}
+set stream_pin_span 180
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
@@ -43,6 +49,7 @@ set supply_layers {met1 met5}
 # Power grid
 set strap_width 1.6
 set met4_pitch 27.14
+set met5_pitch_min 30
 
 # Scan
 set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]} {scan_in[4] scan_out[4]}}
@@ -52,3 +59,42 @@ set scan_enable scan_en
 # Placement
 set place_density 0.60
 set pin_strip 60
+
+# Clock tree
+# Nets above the leaves may use met5, the leaves stay on the signal layers.
+# The skew bound keeps the port registers near the mean arrival that the port
+# budgets count from. The slew aim is at the slow corner, low enough that the
+# clock pins stay under sign-off's 150 ps at the typical one (0.25 ns gave
+# 183 ps there). Buffers stand at most 400 um apart, because a net of 1.5 mm
+# in the ingress strip's tree passed the slew limit once routed, and one of
+# 500 um reached it.
+set clock_trunk_layers {met3 met5}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.25
+set clock_max_slew 0.19
+set clock_buffer_distance 450
+set clock_strip_min_sinks 50
+set partition_clock_delay_cell sky130_fd_sc_hd__clkbuf_8
+
+# Timing repair
+# The repairs take no buffer or inverter of the smallest size, whose slew on
+# a routed wire passed the limit where the estimate had kept within it.
+set setup_margin 0.05
+set hold_margin 0.1
+set repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkinv_1}
+
+# Routing
+# No layer of the global router gives up capacity, because the row gaps of
+# the memory field use nearly all of theirs. The antenna margin covers the
+# memory and partition pins, whose views carry a small gate area only.
+set route_adjustments {}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set routed_slew_margin 30
+
+# Extraction
+# The kit's rules from its Calibre decks, max for the slow scenes and min for
+# the fast ones, as sign-off extracts.
+set rc_rules(max) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules(min) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

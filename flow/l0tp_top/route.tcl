@@ -1,0 +1,121 @@
+# Top-level routing
+
+source flow/l0tp_top/views.tcl
+read_liberty $cell_lib($fast_corner)
+read_liberty $::env(MASK_EVAL_FAST_LIB)
+read_db $build_dir/5_cts.odb
+
+# Time both modes at the slow and the fast corner
+set memory_library [[lindex [get_libs *sram*] 0] name]
+set partition_slow [file rootname [file tail $::env(MASK_EVAL_LIB)]]
+set partition_fast [file rootname [file tail $::env(MASK_EVAL_FAST_LIB)]]
+set_mode func
+set_mode shift
+foreach mode {func shift} {
+  define_scene ${mode}_slow -mode $mode \
+    -liberty [list sky130_fd_sc_hd__$slow_corner $memory_library $partition_slow]
+  define_scene ${mode}_fast -mode $mode \
+    -liberty [list sky130_fd_sc_hd__$fast_corner $memory_library $partition_fast]
+}
+set ::clock_tree_built 1
+foreach mode {func shift} {
+  read_sdc -mode $mode constraints/l0tp_top.$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+source $rc_script
+set_dont_use [concat $dont_use $repair_dont_use]
+set_opt_config -copy_registers off
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set block [ord::get_db_block]
+
+# Keep signals on met1 to met4
+# Clock nets above the leaves may take met5, where the power straps leave
+# tracks between them.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 100 -verbose
+
+# Repair on the global routes
+# The repairs run inside an incremental session, so that the nets they touch
+# are routed again when it closes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -case_ports -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# Route globally again
+# The repairs leave the nets that they touched crowded where the wires were
+# already tight, and an incremental route leads them far round. A new global
+# route shares the tracks out among all nets again.
+global_route -guide_file $build_dir/route.guide -congestion_report_file $build_dir/reports/congestion_repair.rpt \
+  -congestion_iterations 100
+
+# Repair slew and load on the second global routes, and protect the gates
+# against antenna charge
+# The new routes are longer in places than the first ones, so the slew and
+# load margin is wider. The antenna margin covers the memory and partition
+# pins, whose views carry the gate area of a small cell only.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -case_ports -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Route in detail
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64
+puts "route: [detailed_route_num_drvs] violations after detailed routing"
+
+# Cure the antennas that detailed routing left
+# Rerouted long nets can break the antenna rules again, so the check runs on
+# the detailed routes, and diodes go where it still finds a violation.
+if {[check_antennas] > 0} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_placement
+  detailed_route -output_drc $build_dir/reports/route_drc_antennas.rpt -droute_end_iter 64
+  puts "route: [detailed_route_num_drvs] violations after the antenna repair"
+}
+
+# Report the extracted routes
+# The slow scenes take the kit's max rules and the fast ones its min rules.
+# A repair on the detailed routes was tried and dropped: its buffers were led
+# round the crowded row gaps and broke more slew limits than they mended.
+foreach {rc scenes} {max {func_slow shift_slow} min {func_fast shift_fast}} {
+  extract_parasitics -ext_model_file $rc_rules($rc)
+  write_spef $build_dir/reports/route_$rc.spef
+  foreach scene $scenes {
+    read_spef -corner $scene $build_dir/reports/route_$rc.spef
+  }
+}
+puts "route: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over the slew or load limit"
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Fill the rows
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Check the wiring and the antennas
+check_antennas -report_file $build_dir/reports/antenna.rpt
+drt::check_drc -output_file $build_dir/reports/drc.rpt
+report_wire_length -summary
+
+# Write the routed layout
+write_db $build_dir/6_route.odb
+write_def $build_dir/6_route.def
