@@ -404,3 +404,6 @@ check-equiv-fails: mask_eval-export
 checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails
 
 .PHONY: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails checks-fail
+
+# Continuous integration
+include ci.mk
