@@ -324,11 +324,17 @@ Signals are routed on met1 to met4, and clock nets above the leaves may use met5
 #. Repair of slew, load, setup and hold on the global routes.
 #. A second global route of all nets, again without overflow. The repairs crowd the nets that they touch where the wires are
    already tight, and an incremental route led some of them round the row gaps over more than 2.5 mm.
-#. Antenna repair at a 30% ratio margin, because the memory and partition pins carry the gate area of a small cell only.
-#. Detailed routing.
-#. Up to three rounds of repair on the extracted routes, with the kit's max rules for the slow scenes and its min rules for
-   the fast ones: slew and load with a 30% margin, setup and hold in the first round, and detailed routing of the nets that
-   a round touched. A round ends the loop when no pin is over its slew or load limit.
+#. Repair of slew and load on the second routes with a 30% margin, then of setup and hold again, and antenna repair at a 30%
+   ratio margin, because the memory and partition pins carry the gate area of a small cell only.
+#. Detailed routing, and a second antenna repair and detailed route where the check still finds a violation.
+#. Extraction with the kit's max rules for the slow scenes and its min rules for the fast ones, and a report of the pins over
+   their slew or load limit and of the worst slacks.
+
+Both modes hold ``scan_en`` and ``scan_mode`` constant, and the repairs skip constant nets, while sign-off holds them to the
+slew limit too. The slew and load repairs of the route stage therefore run with the case analysis of these ports lifted, and
+read the constraints again afterwards. The repairs aim at 0.2 ns of setup slack, because sign-off's extraction read up to
+0.12 ns worse than the flow's. A repair on the detailed routes was tried and dropped: its buffers were routed round the crowded
+gaps again and broke more limits than they mended.
 
 The final stage writes the database, the DEF and the netlist, extracts the routes in the same way and reports the timing of
 both modes at both corners.

@@ -95,9 +95,12 @@ The partition's whole run passed first. The top's first whole run then gave::
 Setup slack was +0.276 ns and hold slack +0.100 ns over both modes and corners. The diagnosis of each miss and the change that
 followed:
 
-- **Slew.** Most pins over the limit lay on the tree of ``scan_en``, which both modes hold constant, so the flow's own check, which
-  skips constant nets, did not see them: inverters of the smallest size drove up to 630 um of wire. The repairs now take no
-  buffer or inverter of the smallest size, and every repair of the route stage buffers the nets of constant ports too.
+- **Slew.** Most pins over the limit lay on the tree of ``scan_en``, which both modes hold constant, so the flow's own check and
+  repair, which skip constant nets, did not see them: inverters of the smallest size drove up to 630 um of wire. The repairs
+  now take no buffer or inverter of the smallest size. A second run still had 46 such pins at the slow corner (inverters of
+  size 2 on 530 um), so the route stage now repairs slew and load with the case analysis of ``scan_en`` and ``scan_mode``
+  lifted, and reads the constraints again after it. Lifted, the check found 971 pins over the limit at the second global
+  route, and none on the detailed routes.
 - **Port buffers.** The placement repair left 93 ports without a cell of their own. The placement stage now puts a buffer on
   every port that switches.
 - **Clock slew at the typical corner.** The tree aimed at 0.25 ns at the register pins at the slow corner, which gave 183 ps at
@@ -105,7 +108,30 @@ followed:
 - **npc.2.** Two tie cells stood against their neighbours. The placement stage now pads tie cells by a site on each side before
   legalizing, as the clock-tree and route stages already did.
 - **Scan inputs of the partitions.** The scan stitching rewires each partition's ``scan_in`` from its tie to the end of a chain
-  segment of the top. The scan entry of the configuration now lists these pins.
+  segment of the top. Listing the pins among the inserted ports was refused, as they are no ports of the top, so the scan
+  entry of the configuration now holds them at 0, the value that the RTL ties them to.
 - **ahead_q.** The registers that differ are the upper triangle of a two-dimensional array of the resolver (``ahead_q[g][h]``,
   g < h), which the layout keeps exactly as synthesis wrote it (equiv passes on them). This is not a fault of the layout and is
   left open; how synthesis names and orders that array against the RTL reader has not been looked at.
+
+Second whole sign-off run
+-------------------------
+
+The second run, on the layout with the changes above, gave::
+
+  SIGNOFF FAIL l0tp_top (not signed off): 24 passed; failed: equiv, rtl, drc, slack, clocks, electrical
+  FAIL  slack        44 of 45 items passed
+        fail setup/func/ss_100C_1v60: -0.099219 ns (at least 0), prim5_tvalid to u_ingress_5.s_data_q[7]$_DFFE_PP_/D;
+        9 of 17301 endpoints miss, by 0.4069 ns in all
+  FAIL  clocks       14 of 16 items passed
+        fail slew/func/tt_025C_1v80: 153.47 ps (at most 150), u_ingress_2.written_q[5]$_DFFE_PP0P_/CLK; 29 of 7913 pins over
+  FAIL  electrical   15 of 19 items passed
+        fail slew/func/ss_100C_1v60: 46 pins over; worst rebuffer483/A 0.8687 ns (at most 0.5)
+  FAIL  drc          3 of 4 items passed
+        fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um' at (705.53, 1660.82) in l0tp_top, ...
+
+The port buffers and npc.2 passed. The flow's extraction had read +0.017 ns where sign-off read -0.099 ns, so the repairs now
+aim at 0.2 ns of setup slack in place of 0.05 ns. The slew repair with the case analysis lifted then put a reset-tree path
+(``u_core_rst_sync.stage_2`` to ``partition_rst_n[3]``) 0.81 ns short, so setup and hold are repaired again behind it. The
+clock tree aims at 0.17 ns. The mcon markers stood where a router via met a cell's own contact; whether they come back on
+another layout is left to the next run.

@@ -89,10 +89,10 @@ reason = "the kit limits these pins to 0.04 ns, which no cell of the kit meets a
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_mask_eval_*/scan_in"]
+hold = { scan_en = 0, "u_mask_eval_*/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flip-flops are swapped for scan flip-flops after the floorplan and stitched through the partitions after placement, so each partition's scan input is rewired from its tie to the end of the top's chain segment"
+reason = "the top's flip-flops are swapped for scan flip-flops after the floorplan and stitched through the partitions after placement, so each partition's scan input is rewired from its tie to the end of the top's chain segment; with scan_en low the partition does not read it"
 
 # Resets
 # Each reset pin reaches only its own synchronizer and the two synchronizers

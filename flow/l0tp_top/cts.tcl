@@ -88,8 +88,8 @@ puts "cts: [llength $strips] clock strips"
 # Sort the sinks of clk into the strips
 # A sink above a macro column, in a row gap or a margin, joins the nearer
 # strip. A strip with few sinks gives them to the nearest strip with many,
-# because the trunk balances a tree of one level too coarsely: the resolver
-# strip's nine registers came 0.5 ns ahead of the rest.
+# because the trunk left the ten registers of the resolver strip, on a tree
+# of one level, 0.5 ns ahead of the rest.
 proc strip_of {x indices} {
   set best ""
   set best_distance -1
@@ -109,9 +109,13 @@ foreach iterm [$memory_clock getITerms] {
     lappend sinks $iterm
   }
 }
+set all_strips {}
+for {set index 0} {$index < [llength $strips]} {incr index} {
+  lappend all_strips $index
+}
 set counts [dict create]
 foreach iterm $sinks {
-  dict incr counts [strip_of [lindex [$iterm getAvgXY] 1] [lsearch -all [lrepeat [llength $strips] x] x]]
+  dict incr counts [strip_of [lindex [$iterm getAvgXY] 1] $all_strips]
 }
 set full_strips [dict keys [dict filter $counts script {index count} { expr {$count >= $clock_strip_min_sinks} }]]
 set strip_sinks [dict create]

@@ -25,6 +25,26 @@ foreach mode {func shift} {
 }
 set_mode func
 source $rc_script
+
+# Repair slew and load with the test pins free
+# Both modes hold scan_en and scan_mode constant, and a constant net's slew
+# is neither reported nor repaired here, while sign-off holds it to the
+# limit. The repair therefore runs with the case analysis lifted, and the
+# constraints are read again after it.
+proc repair_design_free {margin} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::test_ports]
+  }
+  set_mode func
+  repair_design -case_ports -slew_margin $margin -cap_margin $margin
+  foreach mode {func shift} {
+    read_sdc -mode $mode constraints/l0tp_top.$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
 set_dont_use [concat $dont_use $repair_dont_use]
 set_opt_config -copy_registers off
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -46,7 +66,7 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -congesti
 # are routed again when it closes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports -slew_margin 10 -cap_margin 10
+repair_design_free 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -60,14 +80,17 @@ check_placement -verbose
 global_route -guide_file $build_dir/route.guide -congestion_report_file $build_dir/reports/congestion_repair.rpt \
   -congestion_iterations 100
 
-# Repair slew and load on the second global routes, and protect the gates
-# against antenna charge
+# Repair on the second global routes, and protect the gates against antenna
+# charge
 # The new routes are longer in places than the first ones, so the slew and
-# load margin is wider. The antenna margin covers the memory and partition
-# pins, whose views carry the gate area of a small cell only.
+# load margin is wider, and setup and hold are repaired again behind it. The
+# antenna margin covers the memory and partition pins, whose views carry the
+# gate area of a small cell only.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -case_ports -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
+repair_design_free $routed_slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental

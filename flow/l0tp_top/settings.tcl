@@ -55,6 +55,7 @@ set met5_pitch_min 30
 set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]} {scan_in[4] scan_out[4]}}
 set scan_twins {dfxtp sdfxtp dfrtp sdfrtp dfstp sdfstp}
 set scan_enable scan_en
+set test_ports {scan_en scan_mode}
 
 # Placement
 set place_density 0.60
@@ -64,23 +65,26 @@ set pin_strip 60
 # Nets above the leaves may use met5, the leaves stay on the signal layers.
 # The skew bound keeps the port registers near the mean arrival that the port
 # budgets count from. The slew aim is at the slow corner, low enough that the
-# clock pins stay under sign-off's 150 ps at the typical one (0.25 ns gave
-# 183 ps there). Buffers stand at most 400 um apart, because a net of 1.5 mm
-# in the ingress strip's tree passed the slew limit once routed, and one of
-# 500 um reached it.
+# clock pins stay under sign-off's 150 ps at the typical one (0.25 and 0.19 ns
+# gave 183 and 153 ps there). Buffers stand at most 450 um apart, because a
+# net of 1.5 mm in the ingress strip's tree passed the slew limit once routed
+# and one of 500 um reached it, while 400 um made the trees of the column
+# channels twelve levels deep.
 set clock_trunk_layers {met3 met5}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.25
-set clock_max_slew 0.19
+set clock_max_slew 0.17
 set clock_buffer_distance 450
 set clock_strip_min_sinks 50
 set partition_clock_delay_cell sky130_fd_sc_hd__clkbuf_8
 
 # Timing repair
-# The repairs take no buffer or inverter of the smallest size, whose slew on
-# a routed wire passed the limit where the estimate had kept within it.
-set setup_margin 0.05
+# The setup margin covers what sign-off's extraction reads worse than the
+# flow's (0.12 ns on an input path). The repairs take no buffer or inverter
+# of the smallest size, whose slew on a routed wire passed the limit where
+# the estimate had kept within it.
+set setup_margin 0.2
 set hold_margin 0.1
 set repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkinv_1}
 
