@@ -38,7 +38,8 @@ Three later changes came from routed and sign-off figures:
 - A net of 1.5 mm in the ingress strip's tree reached 0.61 ns of slew once routed. Clock buffers now stand at most 450 um apart
   (400 um made the column channels' trees 12 levels deep, 6.8 ns in all, and 500 um left a net at 0.55 ns).
 - The tree aimed at 0.25 ns at the register pins at the slow corner, which gave 183 ps at the typical corner, over sign-off's
-  150 ps. It now aims at 0.19 ns.
+  150 ps. Aims of 0.19 and 0.17 ns gave 153 and 163 ps, still over it (see the sign-off record); the kept tree aims at
+  0.17 ns.
 - Ten resolver registers east of the partition column formed a strip of their own with a tree of one level, which the trunk
   balanced 0.5 ns early. A strip with fewer than 50 sinks now gives them to the nearest strip with more.
 
@@ -78,17 +79,24 @@ The partition's passing views load its clock pin with 0.136 pF, against 0.029 pF
      - 6.59 to 6.60
      - 6.61 to 6.75
      - 0.61
-   * - Buffers 450 um apart, slew aim 0.19 ns, small strips joined (kept)
+   * - Buffers 450 um apart, slew aim 0.19 ns, small strips joined
      - 5.71 to 6.08
      - 5.83 to 5.84
      - 5.78 to 6.08
      - 0.38
+   * - Same, slew aim 0.17 ns, repairs of the last sign-off run (kept)
+     - 5.69 to 6.00
+     - 5.81 to 5.91
+     - 5.73 to 5.98
+     - 0.31
 
 The first three trees were extracted with the platform's nominal rules and the others with the kit's max rules, as sign-off
 extracts the slow corner. The flat skew in the table spans the registers of both levels at 1.70 ns inside each partition.
 Counted at the least and largest insertion delay of the partition's slow view instead (1.56 and 1.82 ns at the slews seen),
-the kept tree's partition registers span 5.70 to 5.96 ns, inside the top's 5.71 to 6.08 ns, so the flat span stays 0.38 ns.
-The largest insertion delay is 6.08 ns. ``ring_clk`` has its own tree for its 154 registers, with latencies of 2.56 to 2.59 ns.
+the kept tree's partition registers span 5.67 to 6.02 ns against the top's 5.69 to 6.00 ns, a flat span of 0.35 ns, and the
+largest insertion delay is 6.02 ns. Sign-off read the top's own registers at 5.83 ns of latency and 0.35 ns of skew, and the
+port registers 0.19 ns from their mean. ``ring_clk`` has its own tree for its 154 registers, with latencies of 2.92 to
+3.16 ns.
 
 Open
 ----
