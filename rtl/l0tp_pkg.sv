@@ -3,7 +3,7 @@
 package l0tp_pkg;
 
   // sizing
-  localparam int MASKS_PER_PART = 5;
+  localparam int MASKS_PER_PART = 4;
   localparam int NUM_PARTS = 4;
   localparam int NUM_MASKS = NUM_PARTS * MASKS_PER_PART;
   localparam int NUM_DET = 8;

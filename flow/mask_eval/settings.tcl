@@ -1,13 +1,13 @@
 # Mask evaluation settings
 
 # Floorplan
-# The outline comes from the first synthesis at five masks: about 162,200 um2
-# of cells, with every flip-flop counted at the size of its scan twin, at 60%
-# and a core of about 2.13 to 1. It stays fixed from here on, so that the top
-# and any later change of the partition keep the same outline.
+# The outline comes from the synthesis at four masks: about 135,750 um2 of
+# cells, with every flip-flop counted at the size of its scan twin, at 60% and
+# a core of about 2.12 to 1. It stays fixed from here on, so that the top and
+# any later change of the partition keep the same outline.
 set core_utilization 0.60
-set core_rows 131
-set core_sites 1650
+set core_rows 120
+set core_sites 1507
 set aspect_range {2.0 2.2}
 set place_utilization_max 0.75
 
