@@ -80,22 +80,22 @@ below fill it.
      - 3 x 416.54 and two column channels
      - Nine memories in three columns of three, each writer at its memory's write side, each read port at its read side
    * - Column channels
-     - at least 120, now 169 each
+     - at least 120, now 191 each
      - Read ports of the column to the west, ingress units of the column to the east, and in the east channel the
        reference queue and frame control
    * - Builder channel
-     - at least 240, now 289
+     - at least 240, now 311.5
      - Read ports of the east column, builder, candidate register and the 256-bit candidate trunk
    * - Partition column
-     - the partition's width, now 770.04
+     - the partition's width, now 704.26
      - Four partitions in one orientation (R0), stacked with channels of at most 100 um
    * - Resolver strip
-     - at least 150, now 152.72
+     - at least 150, now 152.5
      - Resolver, request FIFO, chunker and output stage beside the east pins
 
 The column channels and the builder channel have the widths of the plan as their least widths. Whatever the partitions leave
 beyond the 150 um resolver strip is shared equally among these three channels. If the partitions grow beyond 150 um wider than
-their present 770 um, the floorplan stage stops with an error.
+their present 704 um, the floorplan stage stops with an error.
 
 Memories
 --------
@@ -245,8 +245,8 @@ west column, 660 to 700 at the middle column and 500 to 590 at the east column. 
 of the east column, and the lower gap 200 to 260 at the east column.
 
 The candidate trunk runs north and south in the builder channel. At its least width of 240 um the channel has 521 met2 and 260
-met4 tracks (781 in all), and at the present 289 um it has 942, less about 30 met4 tracks under the power straps. The 256 trunk
-nets take 27% of these. Each partition takes the 257 candidate pins on its 367.2 um west edge, 48% of its 540 met3 tracks.
+met4 tracks (781 in all), and at the present 311.5 um it has about 1,015, less about 30 met4 tracks under the power straps. The 256 trunk
+nets take 27% of these. Each partition takes the 257 candidate pins on its 337.28 um west edge, 52% of its 496 met3 tracks.
 
 Power grid
 ----------

@@ -6,7 +6,7 @@ it against the trigger masks and sends request records to the readout serializer
 and in the registers. It is complete enough to verify the block from. Where two requests can meet on one address or resource, it
 gives the outcome, or says that the order is free.
 
-Sizes follow the package parameter ``MASKS_PER_PART`` (M below, 5 in this build). There are four partitions, so the block has
+Sizes follow the package parameter ``MASKS_PER_PART`` (M below, 4 in this build). There are four partitions, so the block has
 ``NUM_MASKS`` = 4 x M masks. Mask g lives in partition p = g / M as its local mask m = g mod M.
 
 Ports

@@ -13,7 +13,8 @@ corner only, so every memory timing and power figure below is an estimate.
 
 The number of masks per partition is the package parameter ``MASKS_PER_PART`` in ``l0tp_pkg`` (M below), planned 4 and
 accepted from 2 to 5. The four partitions are instantiated without a parameter override, so the block has 4 x M masks, 16 in
-this build. At M = 4 the design is about 20,500 cells in each partition and 24,000 at the top, 106,000 in all.
+this build. The plan put M = 4 at about 20,500 cells in each partition and 24,000 at the top, 106,000 in all. As built at M = 4, each
+partition places 12,987 cells and the top 52,766, 104,714 in all (the run record *Masks per partition* gives the counts).
 
 Units
 -----
@@ -289,11 +290,11 @@ pin placement and the track budgets are derived in *Floorplan*, and the partitio
      - Figure
      - Derivation and margin
    * - Die
-     - 2,980 x 2,290 um, 6.82 mm2, aspect 1.30
-     - 0.18 mm2 (2.5%) below the 7 mm2 outline
+     - 2,980 x 2,340 um, 6.97 mm2, aspect 1.27
+     - 0.03 mm2 below the 7 mm2 outline; the plan's 2,290 um height grew by 50 um to widen the row gaps (*Floorplan*)
    * - Regions, west to east
-     - 160 + 1,490 + 240 + 900 + 150 = 2,940 um
-     - 40 um left for the west and east margins
+     - 160 + 1,490 + 240 + 704 + 150 = 2,744 um at least
+     - the width that the partition leaves is shared among the column and builder channels (*Floorplan*)
    * - Memories
      - 9 x 683.1 x 416.54 um = 2.56 mm2
      - 37.5% of the die
@@ -301,11 +302,11 @@ pin placement and the track budgets are derived in *Floorplan*, and the partitio
      - 3 x 416.54 + 2 x 120 = 1,490 um wide, 3 x 683.1 + 2 x 70 = 2,189 um high
      - about 100 um for the north and south margins
    * - Partition
-     - 900 x 420 um = 0.378 mm2, from its first synthesis
-     - at 60% utilization 0.227 mm2 of cells, about 11 um2 per cell at 20,500 cells
+     - 704.26 x 337.28 um = 0.238 mm2, from its synthesis at 4 masks
+     - 135,750 um2 of cells with scan flip-flops fill 60% of the 693.22 x 326.40 um core
    * - Partition column
-     - 4 x 420 + 3 x 100 = 1,980 um high
-     - 310 um of the die height left, channels at the 100 um limit
+     - 4 x 337.28 + 3 x 100 = 1,649 um high at most
+     - channels at most 100 um, as the specification allows
    * - Candidate trunk
      - 256 nets in the 240 um builder channel
      - about 780 vertical tracks on met2 and met4, a third of them used
