@@ -6,8 +6,9 @@ The plan was worked through with concrete cases before any design work, and each
 and *Kajaani-L0TP interface*.
 
 The last column tells whether the run that covers a finding has passed. Testbench runs are named by their test name
-(``+test=``), and all twelve pass in ``signoff run --only bench`` at both levels. A finding whose cover is a layout run stands as
-planned until the top's whole sign-off run has judged it; the README gives the state of those runs.
+(``+test=``), and all twelve pass in ``signoff run --only bench`` at both levels. A finding whose cover is a layout run takes its state from
+sign-off's items on the top at 4 masks (placement, grid, routing, slack, clocks and electrical) and from the project's floorplan
+and clock-tree checks, as the README gives them.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +68,7 @@ planned until the top's whole sign-off run has judged it; the README gives the s
      - The candidate goes in two beats on a 256-bit bus, since one comes only every second cycle, and the channel is 240 um
        (about 780 tracks). The partition collects both beats without added latency.
      - global route of the top, workload (latency)
-     - planned
+     - passed
    * - DR-7
      - Turned R270, the memories' met4 supply bands run parallel to met5, so a regular met5 strap pattern misses them and leaves
        all nine memories unsupplied. Their control and read-address pins also land on three sides.
@@ -75,7 +76,7 @@ planned until the top's whole sign-off run has judged it; the README gives the s
      - Met5 straps are drawn over the four bands of each memory, placed from the LEF's pin shapes, and the read address is
        budgeted to the south, west and east pins.
      - the top's sign-off grid check, floorplan check (orientation)
-     - planned
+     - passed
    * - DR-8
      - With about 4 ns of clock insertion, a request register launching at 4.2 ns misses a 4.8 ns output delay counted from the
        ``clk`` pin by 0.54 ns.
@@ -84,14 +85,14 @@ planned until the top's whole sign-off run has judged it; the README gives the s
        and the serializer's flops are on that tree. The integration notes state this, and the project's skew script reports the
        arrival at the output registers.
      - the top's sign-off timing check (port budgets), skew script
-     - planned
+     - passed
    * - DR-9
      - The 64-bit words of six memories and their addresses exceed the 354 met3 tracks that cross the east column.
      - minor
      - Tags are checked at each memory's read side, so 28-bit words cross. The floorplan keeps a track budget of the row gaps,
        met1 included.
      - global route of the top (memory field congestion)
-     - planned
+     - passed
    * - DR-10
      - From typical to slow the kit's cells slow about twofold, so a 10% derate gives a read delay of 0.58 ns instead of about
        1.1 ns. No buffer meets the 0.04 ns transition limit on the 198 address and mask pins at the slow corner.
@@ -99,7 +100,7 @@ planned until the top's whole sign-off run has judged it; the README gives the s
      - The read path is closed with twice the typical read delay and all memory timing is marked as an estimate. Each memory input
        has its own strong driver at the pin, and the remaining pins are listed as macro-pin cases.
      - the top's sign-off timing check (slow corner, read capture) and electrical checks
-     - planned
+     - timing passed, electrical open
    * - DR-11
      - A reference at bin 0, fine time 20 has its nearer hit 3 ns earlier in bin 255 of the previous frame, which is not kept.
        About 0.4% of uniformly spread references lose their nearer neighbor.

@@ -3,7 +3,7 @@ Integration notes
 
 Kajaani-L0TP is the Level-0 trigger-decision block of the trigger ASIC. It sits beside the link receivers and the clock cleaner at
 the die's southwest corner, takes the eight primitive streams from the receivers on its west edge and sends request records to
-the readout serializer, across the die, from its east edge. The block is about 2,980 x 2,290 um and is delivered as one hard macro
+the readout serializer, across the die, from its east edge. The block is 2,980 x 2,340 um and is delivered as one hard macro
 (``l0tp_top``) that contains four placed copies of the partition ``mask_eval`` and nine memories.
 
 Port functions and protocols are specified in *Kajaani-L0TP interface*. These notes give what you need to place, connect, time,
@@ -142,8 +142,11 @@ Signals are routed on met1 to met4, and met5 carries the grid and the clock trun
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels, for the frozen design and for the upper multiplicity cut (the ECO on the
-partition). The partition's views are needed only to read or rebuild the top.
+The table lists the views that the block is handed over with, for the frozen design and later for the upper multiplicity cut
+(the ECO on the partition). A make target that collects them is not written yet. Today ``make mask_eval-gds mask_eval-views``
+leaves the partition's GDS, LEF and Liberty under ``build/mask_eval/``, and ``make l0tp_top-gds`` the top's GDS, DEF, netlists
+and SPEF under ``build/l0tp_top/``. The top's own LEF and Liberty and every view of the ECO are still to come. The partition's
+views are needed only to read or rebuild the top.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,119 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner in functional mode (setup) and at the fast corner (hold),
+from the flow's own reports before routing and from sign-off after it. Overflow is the global router's total of tracks over
+capacity. The records beside this table give the paths, the causes and the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 8 8 10 10 8 12
+
+   * - Run (record)
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - First placement, 4 masks (``mask_eval_placement.rst``)
+     - mask_eval
+     - placement
+     - +0.739
+     - 0
+     - +0.107
+     - not routed
+     - not routed
+     - core 693 x 326 um, 65.8%
+   * - Placement at 5 masks (``sizing.rst``)
+     - mask_eval
+     - placement
+     - +0.22
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - core 759 x 356 um, 67.2%
+   * - Partition sign-off (``mask_eval_layout.rst``, ``mask_eval_signoff.rst``)
+     - mask_eval
+     - GDS, whole sign-off, PASS
+     - +0.061
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - die 282,759 um2, 75.0% before fill
+   * - First top placement (``l0tp_top_floorplan.rst``)
+     - l0tp_top
+     - placement, trial global route
+     - +0.64 (ideal clocks), -0.83 (global routes)
+     - 0
+     - not read
+     - 1,823
+     - not routed
+     - die 2,980 x 2,290 um, 65.2%
+   * - Routability of the memory field (``l0tp_top_routability.rst``)
+     - l0tp_top
+     - global route
+     - -0.03 to -3.76 (global routes, no repair)
+     - not read
+     - not read
+     - 1,823 to 0
+     - not routed
+     - die grew to 2,980 x 2,340 um
+   * - Clock tree (``l0tp_top_clock_tree.rst``)
+     - l0tp_top
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - flat skew 1.51 to 0.45 ns (flow's reading)
+   * - Top sign-off, first whole run at 5 masks (``l0tp_top_route.rst``)
+     - l0tp_top
+     - GDS, whole sign-off, FAIL
+     - +0.276
+     - 0
+     - +0.100
+     - 0
+     - 2 (npc.2)
+     - die 6.97 mm2, 63.0%
+   * - Top sign-off, third whole run at 5 masks (``l0tp_top_signoff.rst``)
+     - l0tp_top
+     - GDS, whole sign-off, FAIL
+     - +0.379
+     - 0
+     - +0.079
+     - 0
+     - 4 (npc.2)
+     - 57,318 cells, 63.2%
+   * - Back to 4 masks, partition (``sizing.rst``)
+     - mask_eval
+     - GDS, sign-off timing items
+     - +0.474
+     - 0
+     - +0.100
+     - 0
+     - 0 (router)
+     - 14,432 cells final
+   * - Back to 4 masks, top (``sizing.rst``)
+     - l0tp_top
+     - GDS, sign-off layout and timing items
+     - +0.350
+     - 0
+     - +0.090
+     - 0
+     - 0 (router)
+     - 55,410 cells final, 60.4%
+   * - Mutants of the bench (``mutants.rst``)
+     - l0tp_top
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22 and 13, then 28 and 18 caught
