@@ -1,6 +1,44 @@
 Mask evaluation: sign-off
 =========================
 
+At 4 masks
+----------
+
+After ``MASKS_PER_PART`` went back to 4 (see *Masks per partition*), the partition was built again by ``make mask_eval-final
+mask_eval-gds mask_eval-views`` and signed off whole with ``signoff run signoff/mask_eval.toml -j 6 --record``::
+
+   SIGNOFF PASS mask_eval: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4 masks
+     - 5 masks (below)
+   * - Setup WNS, slow corner
+     - +0.474 ns
+     - +0.061 ns
+   * - Hold WNS, fast corner
+     - +0.100 ns
+     - +0.111 ns
+   * - Mean clock arrival, slow corner
+     - 1.86 ns
+     - 2.12 ns
+   * - Clock skew / clock-pin slew (typical)
+     - 0.299 ns / 138 ps
+     - 0.241 ns / 143 ps
+   * - Placed cells, utilization
+     - 14,432, 70.5%
+     - 19,749, 75.0%
+   * - Static IR drop, power
+     - 0.018%, 9.06 mW
+     - 0.036%, 10.16 mW
+   * - Mutants, all and control
+     - 26 of 30, 16 of 20
+     - 28 of 30, 17 of 20
+
+``runs/signoff.csv`` now holds the figures of the run at 4 masks. The rest of this record is the run at 5 masks.
+
 The whole sign-off run of the partition, ``signoff run signoff/mask_eval.toml -j 6 --record`` on the final DEF and GDS, ended
 as follows (``make mask_eval-signoff`` runs the same without ``--record``)::
 
