@@ -14,7 +14,7 @@ Kajaani-L0TP is the Level-0 trigger-decision processor of the experiment's trigg
        clocking budgets, and the late change
    * - *Kajaani-L0TP interface*
      - Ports, formats, registers and the behavior you verify the block against
-   * - *Floorplan*
+   * - *Top-level floorplan*
      - Regions, memory and pin placement, track budgets and the power grid
    * - *Partition port budgets*
      - Derivation of the partition's port budgets for its four placed contexts
@@ -22,3 +22,6 @@ Kajaani-L0TP is the Level-0 trigger-decision processor of the experiment's trigg
      - The review findings, their fixes and the runs that cover them
    * - *Integration notes*
      - Ports, budgets, clocks, resets, scan, power and hand-off views for chip integration
+
+The RTL is frozen at commit f602274, which set ``MASKS_PER_PART`` to 4. A later change of the RTL needs a reason from a report,
+a review or a failing test, and the late change of the partition is made as an ECO on the frozen design.

@@ -280,7 +280,7 @@ Floorplan and clocking
 The floorplan follows the data flow from west to east: the ingress strip at the primitive pins, the memory field with nine
 memories in three columns of three turned R270, the builder channel with the 256-bit candidate trunk, the partition column and the
 resolver strip at the request pins. Memory 8 sits in the middle of the east column beside the builder channel. The regions, the
-pin placement and the track budgets are derived in *Floorplan*, and the partition's port budgets in *Partition port budgets*.
+pin placement and the track budgets are derived in *Top-level floorplan*, and the partition's port budgets in *Partition port budgets*.
 
 .. list-table:: Main sizes and margins
    :header-rows: 1
@@ -291,10 +291,10 @@ pin placement and the track budgets are derived in *Floorplan*, and the partitio
      - Derivation and margin
    * - Die
      - 2,980 x 2,340 um, 6.97 mm2, aspect 1.27
-     - 0.03 mm2 below the 7 mm2 outline; the plan's 2,290 um height grew by 50 um to widen the row gaps (*Floorplan*)
+     - 0.03 mm2 below the 7 mm2 outline; the plan's 2,290 um height grew by 50 um to widen the row gaps (*Top-level floorplan*)
    * - Regions, west to east
      - 160 + 1,490 + 240 + 704 + 150 = 2,744 um at least
-     - the width that the partition leaves is shared among the column and builder channels (*Floorplan*)
+     - the width that the partition leaves is shared among the column and builder channels (*Top-level floorplan*)
    * - Memories
      - 9 x 683.1 x 416.54 um = 2.56 mm2
      - 37.5% of the die
