@@ -117,3 +117,21 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 
      - 
      - 22 and 13, then 28 and 18 caught
+   * - Top sign-off at 4 masks (``l0tp_top_signoff.rst``)
+     - l0tp_top
+     - GDS, whole sign-off, rtl and electrical open
+     - +0.350
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 55,410 cells, 60.4%
+   * - Partition sign-off at 4 masks (``mask_eval_signoff.rst``)
+     - mask_eval
+     - GDS, whole sign-off, PASS
+     - +0.474
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 14,432 cells, 70.5%

@@ -1,6 +1,24 @@
 Top level: sign-off
 ===================
 
+At 4 masks
+----------
+
+After ``MASKS_PER_PART`` went back to 4, the top was built again from its floorplan with the same scripts and signed off whole
+with ``signoff run signoff/l0tp_top.toml -j 6 --record``, after the partition's whole run had passed::
+
+  SIGNOFF FAIL l0tp_top (not signed off): 27 passed; failed: drc; open: rtl, electrical
+  FAIL  drc          3 of 4 items passed
+          fail pending/rule/npc.2: nothing fails under the pending row l0tp_top:drc:rule/npc.2: remove the row
+          fail slew/func/ss_100C_1v60: 1 pins over; worst rebuffer40640/A 0.5628 ns (at most 0.5) [open: ...]
+          fail registers: 109 of 7756 registers' next states differ from the RTL: u_req_resolver.ahead_q[0][10], ...
+
+The deck found no marker, so the npc.2 row was taken out of ``signoff/pending``, which leaves ``rtl`` and ``electrical`` open.
+Setup +0.350 ns and hold +0.090 ns, mean clock arrival 5.59 ns with 0.502 ns skew and 148 ps clock-pin slew, IR drop 0.27%,
+55,410 cells at 60.4%, 193.8 mW on the workload. The project's checks on the same layouts and sign-off's parasitics give flat
+setup +0.197 ns and hold +0.090 ns across both levels, and an insertion delay of at most 6.28 ns with 0.581 ns of skew.
+The rest of this record is the runs at 5 masks.
+
 The top was signed off whole three times (``signoff run signoff/l0tp_top.toml -j 4 --record``), each time after the
 partition's whole run had passed on the same partition GDS. The layout of the last run is the one that the flow in
 ``flow/l0tp_top/`` builds now (``make -o ... l0tp_top-gds``, as the floorplan document gives it). Its figures stand in
