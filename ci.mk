@@ -14,9 +14,9 @@ ci: ci-tests ci-function ci-early ci-layout ci-checks
 ci-tests:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model scripts/test_checks.py
 
-# Run the bench and the mutants of each level
+# Run the bench, coverage and mutants of each level
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/$*-function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/$*-function
 
 ci-function: ci-function-mask_eval ci-function-l0tp_top
 
