@@ -66,7 +66,8 @@ module req_resolver
   logic [AUX_W-1:0]            scaled_aux_q;
 
   // priority station
-  logic                        ahead_q [NUM_MASKS][NUM_MASKS];
+  localparam int PAIRS       = NUM_MASKS * (NUM_MASKS - 1) / 2;
+  logic [PAIRS-1:0]            ahead_q;
   logic [NUM_MASKS-1:0]        winner;
   logic [MASK_IDX_W-1:0]       winner_index;
   logic                        any_trigger;
@@ -156,12 +157,17 @@ module req_resolver
   end
 
   // Register the pairwise priority order, so that the resolution itself is
-  // only an AND-OR of the triggers. ahead_q[g][h] (g < h) is set when mask g
-  // wins over mask h.
+  // only an AND-OR of the triggers. Bit pair(g, h) of ahead_q (g < h) is set
+  // when mask g wins over mask h. Only these pairs are stored, as one packed
+  // vector, because an unpacked array here is read as a memory.
+  function automatic int pair(input int g, input int h);
+    return g * NUM_MASKS - g * (g + 1) / 2 + (h - g - 1);
+  endfunction
+
   for (genvar g = 0; g < NUM_MASKS; g++) begin : g_order
     for (genvar h = g + 1; h < NUM_MASKS; h++) begin : g_pair
       always_ff @(posedge clk) begin
-        ahead_q[g][h] <= (mask_priority[g] >= mask_priority[h]);
+        ahead_q[pair(g, h)] <= (mask_priority[g] >= mask_priority[h]);
       end
     end
   end
@@ -172,9 +178,9 @@ module req_resolver
       winner[g] = trigger[g];
       for (int h = 0; h < NUM_MASKS; h++) begin
         if (h < g) begin
-          winner[g] = winner[g] && !(trigger[h] && ahead_q[h][g]);
+          winner[g] = winner[g] && !(trigger[h] && ahead_q[pair(h, g)]);
         end else if (h > g) begin
-          winner[g] = winner[g] && !(trigger[h] && !ahead_q[g][h]);
+          winner[g] = winner[g] && !(trigger[h] && !ahead_q[pair(g, h)]);
         end
       end
     end
