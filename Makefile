@@ -405,5 +405,40 @@ checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-sh
 
 .PHONY: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails checks-fail
 
+# Sign-off of every level from a clean checkout
+#
+# Each level is built to GDS and judged by a whole sign-off run, the partition
+# before the top, and then every own check runs. A failed step does not stop
+# the next one. The run fails unless every level gives SIGNOFF PASS and every
+# check passes, and the verdicts file lists each step.
+SIGNOFF_LEVELS := mask_eval l0tp_top
+SIGNOFF_CHECKS := mask_eval-check-floorplan l0tp_top-check-floorplan check-flat-timing check-clock-tree \
+  check-port-budgets check-layers check-ir-split check-xprop check-scan-shift check-equiv
+VERDICTS := $(BUILD)/signoff/verdicts.txt
+signed_off = $(PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+  $(SIGNOFF_OUT)/$(1)/report.json
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@: > $(VERDICTS)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $$level"; \
+	  if $(MAKE) --no-print-directory $$level-signoff && $(call signed_off,$$level); then \
+	    echo "$$level: SIGNOFF PASS" >> $(VERDICTS); \
+	  else \
+	    echo "$$level: not signed off" >> $(VERDICTS); \
+	  fi; \
+	done
+	@for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "$$check: pass" >> $(VERDICTS); \
+	  else echo "$$check: FAIL" >> $(VERDICTS); fi; \
+	done
+	@echo "signoff: verdicts"
+	@cat $(VERDICTS)
+	@! grep -qv -e ': SIGNOFF PASS$$' -e ': pass$$' $(VERDICTS)
+
+.PHONY: signoff
+
 # Continuous integration
 include ci.mk
