@@ -40,6 +40,60 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 }
 set_dont_touch $port_buffers
 
+# Put each port buffer in the free sites next to its pin
+# The top then loads a partition input with one buffer and a few microns of
+# wire, and a partition output is driven from its pin, in all four places.
+# The buffers stay fixed from here on, and the placer pulls their logic to
+# them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site_step [[lindex [$block getRows] 0] getSpacing]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc place_at_pin {inst} {
+  global block core site_step occupied
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getBTerms]] > 0} { set term [lindex [$net getBTerms] 0] }
+  }
+  set pin [[lindex [$term getBPins] 0] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 1)}]
+  set direction [expr {[$pin xMin] >= [$core xMax] ? -1 : 1}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_step) * $site_step}]
+    set taken [expr {[dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {}}]
+    while {1} {
+      if {$x < [$box xMin] || $x + $width > [$box xMax]} { error "place: no free sites for [$inst getName] at its pin (x $x, row [$box xMin] to [$box xMax] at [$box yMin])" }
+      set free 1
+      foreach span $taken {
+        if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} { set free 0 }
+      }
+      if {$free} break
+      set x [expr {$x + $direction * $site_step}]
+    }
+    dict lappend occupied [$box yMin] [list $x [expr {$x + $width}]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    return
+  }
+  error "place: no row for [$inst getName] at its pin"
+}
+foreach buffer $port_buffers {
+  place_at_pin [sta::sta_to_db_inst $buffer]
+}
+puts "place: [llength $port_buffers] port buffers placed at their pins"
+
 # Place for timing
 global_placement -timing_driven -density uniform -keep_resize_below_overflow 0
 
@@ -87,8 +141,8 @@ $out_term connect $out_net
 set out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_out_buffer]
 [$out_buffer findITerm A] connect $previous
 [$out_buffer findITerm X] connect $out_net
-set last [[lindex $chain end 2] getLocation]
-$out_buffer setLocation [lindex $last 0] [lindex $last 1]
+set pin [[lindex [$out_term getBPins] 0] getBBox]
+$out_buffer setLocation [$pin xMin] [expr {[$core yMax] - $row_step}]
 $out_buffer setPlacementStatus PLACED
 puts "place: scan chain of [llength $chain] flip-flops in $band_count bands"
 
@@ -96,6 +150,8 @@ puts "place: scan chain of [llength $chain] flip-flops in $band_count bands"
 set in_buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 \
   -net [get_nets -of_objects [get_ports $scan_in]] -buffer_name scan_in_buffer -net_name scan_in_drive]
 set_dont_touch [list $in_buffer [get_cells scan_out_buffer]]
+set pin [[lindex [[$block findBTerm $scan_in] getBPins] 0] getBBox]
+[sta::sta_to_db_inst $in_buffer] setLocation [$pin xMin] [expr {[$core yMax] - $row_step}]
 
 # Repair slew, load and the shift enable's fan-out
 # scan_en is held by case analysis in functional mode, so its net is
