@@ -17,9 +17,9 @@ synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log
   || { tail -30 $(1)/synth.log; exit 1; }; \
   grep -E '^(Note: \[FLOW-04[0-7]\]|Warning|ERROR)' $(1)/synth.log || true
 
-# Place and route: laypnr runs the flow's OpenROAD Tcl, pinned to PNR_THREADS.
-# $(1) script, $(2) log
-place_and_route = laypnr -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+# Place and route: laypnr runs the flow's OpenROAD Tcl, pinned to PNR_THREADS,
+# with the hooks of pnr_hooks.tcl. $(1) script, $(2) log
+place_and_route = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
   || { tail -40 $(2); exit 1; }
 
 # Pictures: laypnr draws none, so OpenROAD renders without a display.
