@@ -20,25 +20,32 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Candidate from the builder channel
-set_input_delay {*}$outside -max 5.5 [get_ports {cand_data[*] cand_start}]
+set_input_delay {*}$outside -max 5.5 [get_ports {cand_data[*]}]
+set_input_delay {*}$outside -max 3.5 [get_ports cand_start]
 set_input_delay {*}$outside -min 0.0 [get_ports {cand_data[*] cand_start}]
 
 # Core reset, registered at the top
-set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
+set_input_delay {*}$outside -max 2.3 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Mask results to the resolver
-set_output_delay {*}$outside -max 5.5 [get_ports {mask_valid mask_hit[*]}]
+set_output_delay {*}$outside -max 5.6 [get_ports mask_valid]
+set_output_delay {*}$outside -max 3.5 [get_ports {mask_hit[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {mask_valid mask_hit[*]}]
 
 # Configuration ring, station to station
-set_input_delay {*}$outside -max 5.0 [get_ports {ring_in_data[*] ring_in_valid ring_in_last}]
+set_input_delay {*}$outside -max 3.8 [get_ports {ring_in_data[*]}]
+set_input_delay {*}$outside -max 3.0 [get_ports {ring_in_valid ring_in_last}]
 set_input_delay {*}$outside -min 0.0 [get_ports {ring_in_data[*] ring_in_valid ring_in_last}]
-set_output_delay {*}$outside -max 5.5 [get_ports {ring_out_data[*] ring_out_valid ring_out_last}]
+set_output_delay {*}$outside -max 4.9 [get_ports {ring_out_data[*]}]
+set_output_delay {*}$outside -max 6.1 [get_ports {ring_out_valid ring_out_last}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ring_out_data[*] ring_out_valid ring_out_last}]
 
 # Scan chain
-set_input_delay {*}$outside -max 10.0 [get_ports {scan_en scan_in}]
+# scan_en is constant in both modes, so its budget is not measured and stays
+# at a quarter of the shift period.
+set_input_delay {*}$outside -max 10.0 [get_ports scan_en]
+set_input_delay {*}$outside -max 2.9 [get_ports scan_in]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max 10.0 [get_ports scan_out]
+set_output_delay {*}$outside -max 14.0 [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]

@@ -21,87 +21,157 @@ Derivation
 ----------
 
 Both sides of every port are registers: the candidate register in the builder channel, the partition's input and output
-stations, the resolver's input registers and the ring stations. The figures below are at the slow corner (ss, 1.60 V, 100 C),
-from the kit's Liberty.
+stations, the resolver's input registers and the ring stations. The first budgets were an estimate from single cells at the slow
+corner (ss, 1.60 V, 100 C). A ``dfxtp_1`` takes 0.64 ns from clock to output, and a buffered route costs about 0.7 ns per mm, so
+the top's part of the longest candidate route (1.0 mm from the builder channel to the far corner of the outermost partition) was
+put at 1.3 ns. The candidate and the mask results got 5.5 ns and the reset and ring inputs 5.0 ns, about four times that estimate,
+because the four places differ.
 
-- A ``dfxtp_1`` takes 0.64 ns from clock to output.
-- A ``buf_8`` that drives 1 mm of met3 (0.215 pF) takes 0.55 to 0.70 ns, so a buffered route costs about 0.7 ns per mm.
-- The longest candidate route runs from the candidate register in the middle of the builder channel to the far corner of the
-  outermost partition: about 0.8 mm north or south along the trunk, with the partitions stacked 337 um high and 100 um apart,
-  and 0.2 mm east. The mask results reach the resolver strip beside each partition's east edge in under 0.5 mm. A ring hop from
-  one partition's south edge to the next partition's south edge runs round the partition, about 1.1 mm.
+The top's layout then showed the estimate to be far too low where the partition loaded the top. Its port buffers stood where the
+placer had put them, up to 300 um inside, so a candidate pin loaded the top's trunk with up to 0.216 pF and ``cand_data`` of
+``u_mask_eval_3`` took 5.70 ns of the top. The partition now places each input buffer and each output's last buffer in the sites
+next to its pin, and the largest pin load is 0.014 pF (0.034 pF at the clock pin).
 
-The top's part of the candidate path is then 0.64 + 1.0 x 0.7 = 1.3 ns, plus the 5% derate, and the resolver needs about
-0.35 + 0.3 ns of wire and setup behind a mask result. The candidate and the mask results get 5.5 ns, about four times the top's
-estimated need, because the routes differ between the four places, and the partition keeps 3.82 ns for its input and output
-stations.
+The budgets are now measured in all four places and set from the measurement. For every port group and instance, the flat timing
+of both levels gives the time that the top takes outside the partition: for an input, the arrival at the pin after the
+instance's mean clock arrival; for an output, the period less the setup uncertainty less the time at which the top requires the
+value at the pin. Outside the partition includes the other partition's own station where a ring hop joins two partitions. Each
+budget is the largest of the four places at the slow corner plus a margin of 0.6 ns, rounded up to 0.1 ns. The margin covers the
+difference between the estimated parasitics of the measurement and the sign-off extraction (up to 0.25 ns on one path) and the
+changes that later repairs of the top and the ECO bring. At the fast corner every figure is under half of its slow one, and every
+early arrival is later than the mean edge, so the hold budgets stay at 0 ns.
 
-The reset and the ring inputs get 5.0 ns, because inside the partition they pass the reset gating and the ring station's message
-multiplexers, which take about 3 ns after placement, while the top's part is one register hop of at most 2 ns. The ring budgets
-also chain: a partition delivers ``ring_out`` within 9.32 - 5.5 = 3.82 ns, and with the 0.8 ns hop the next partition sees it by
-4.6 ns, inside its 5.0 ns input budget, even where both partitions use their whole share.
+Measured use of the top
+-----------------------
 
-Budgets
--------
-
-The last column is measured on the placed layout with ideal clocks. Repair stops once a path meets its budget, so it shows how
-much of its share the partition takes, not the least that it could take.
+The measurement is the flat timing of the layouts of both levels with estimated parasitics and propagated clocks
+(``make FLAT_FROM=layout FLAT_CLOCKS=propagated flat-figures``, then ``scripts/port_budgets.py --instances``), on the layouts of
+the commit that placed the partition's port buffers at their pins. Times are in ns at the slow corner, functional mode, except the
+scan ports in shift mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 10 10 14 14
+   :widths: 20 10 9 9 9 9 9 9 9
 
    * - Ports
      - Kind
-     - Max (ns)
-     - Min (ns)
-     - Partition share (ns)
-     - Used at placement (ns)
-   * - ``cand_data``, ``cand_start``
+     - Estimate
+     - ``u_mask_eval_0``
+     - ``u_mask_eval_1``
+     - ``u_mask_eval_2``
+     - ``u_mask_eval_3``
+     - Budget
+     - Share
+   * - ``cand_data``
      - input
+     - 1.3
+     - 4.58
+     - 4.18
+     - 4.19
+     - 4.88
      - 5.5
-     - 0.0
      - 3.82
-     - 1.52 (data), 2.68 (start)
+   * - ``cand_start``
+     - input
+     - 1.3
+     - 2.84
+     - 2.25
+     - 2.00
+     - 2.85
+     - 3.5
+     - 5.82
    * - ``rst_n``
      - input
-     - 5.0
-     - 0.0
-     - 4.32
-     - 3.32
-   * - ``ring_in_data``, ``ring_in_valid``, ``ring_in_last``
+     - 2.0
+     - 1.49
+     - 1.63
+     - 1.40
+     - 1.66
+     - 2.3
+     - 7.02
+   * - ``mask_valid``
+     - output
+     - 1.0
+     - 4.91
+     - unread
+     - unread
+     - unread
+     - 5.6
+     - 3.72
+   * - ``mask_hit``
+     - output
+     - 1.0
+     - 2.06
+     - 2.26
+     - 2.42
+     - 2.86
+     - 3.5
+     - 5.82
+   * - ``ring_in_data``
      - input
-     - 5.0
-     - 0.0
-     - 4.32
-     - 3.58
-   * - ``mask_valid``, ``mask_hit``
+     - 2.0
+     - 2.81
+     - 3.11
+     - 2.89
+     - 2.65
+     - 3.8
+     - 5.52
+   * - ``ring_in_valid``, ``ring_in_last``
+     - input
+     - 2.0
+     - 2.34
+     - 1.80
+     - 1.90
+     - 1.77
+     - 3.0
+     - 6.32
+   * - ``ring_out_data``
      - output
-     - 5.5
-     - 0.0
-     - 3.82
-     - 1.03
-   * - ``ring_out_data``, ``ring_out_valid``, ``ring_out_last``
+     - 0.8
+     - 3.42
+     - 3.02
+     - 2.92
+     - 4.25
+     - 4.9
+     - 4.42
+   * - ``ring_out_valid``, ``ring_out_last``
      - output
-     - 5.5
-     - 0.0
-     - 3.82
-     - 1.47
-   * - ``scan_en``, ``scan_in``
-     - input, shift mode
-     - 10.0
-     - 0.0
-     - 29.7
-     - not measured
-   * - ``scan_out``
-     - output, shift mode
-     - 10.0
-     - 0.0
-     - 29.7
-     - not measured
+     - 0.8
+     - 3.27
+     - 3.29
+     - 3.35
+     - 5.43
+     - 6.1
+     - 3.22
+   * - ``scan_in`` (shift)
+     - input
+     - 
+     - 
+     - 2.30 (worst of four)
+     - 
+     - 
+     - 2.9
+     - 36.8
+   * - ``scan_out`` (shift)
+     - output
+     - 
+     - 
+     - 
+     - 
+     - 13.32 (worst of four)
+     - 14.0
+     - 25.7
 
-In shift mode the clock is 40 ns and the scan ports have 10 ns on each side. The functional ports keep the budgets above in both
-modes. In functional mode ``scan_en`` is held low, and the paths from ``scan_in`` and to ``scan_out`` are not timed.
+The share is what the budget leaves the partition: 9.32 ns less the budget in functional mode, and 39.7 ns less the budget in
+shift mode. Only ``u_mask_eval_0`` drives ``mask_valid``, which the resolver takes from the first partition, and ``ring_out`` of
+``u_mask_eval_3`` runs back to the top's ring interface, which is why it takes the most. ``scan_out`` feeds the top's own
+``scan_out`` port or the next partition's chain, and the top's 10 ns output budget is part of what it takes. ``scan_en`` is
+held constant in both modes by case analysis, so it has nothing to measure, and it keeps 10 ns. In shift mode the functional
+ports keep their functional budgets.
+
+The budgets stand in ``constraints/mask_eval.common.sdc`` and, for sign-off, in ``signoff/mask_eval.ports.toml``.
+``make check-port-budgets`` holds the top's use in all four places to them, from the sign-off extraction of both levels, in both
+modes and at both corners.
 
 Drivers and loads
 -----------------
@@ -113,6 +183,6 @@ times its own cells into the pins.
 What is not checked
 -------------------
 
-The top-side figures are estimates from single cells and lumped wire loads, not from the top's layout. The partition figures come
-from the placed layout with ideal clocks, before the clock tree and routing. The flat timing of the top, with the partition's
-extracted parasitics, is what confirms the budgets in all four places.
+The measurement above rests on estimated parasitics of both layouts. The check on the sign-off extraction is what confirms the
+budgets, and its run is named in the run table. The hold budgets are not derived from a measurement beyond the fact that every
+early arrival lies after the mean edge.

@@ -91,6 +91,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("figures", nargs="+", help="folders of the flat sessions, one for each mode and corner")
     parser.add_argument("--partition-sdc", default="constraints/mask_eval.{mode}.sdc")
+    parser.add_argument("--instances", action="store_true", help="also print each instance's use of each port group")
     args = parser.parse_args()
 
     failed = 0
@@ -116,7 +117,7 @@ def main():
                   f"mean arrival {', '.join(f'{scope} {mean:.3f}' for scope, mean in sorted(means.items()))}", flush=True)
             print(f"  {'ports':22} {'kind':6} {'max':>6} {'used':>7} {'min':>6} {'used':>7}  {'worst instance':15} result")
 
-            groups, skipped, problems = {}, {}, []
+            groups, skipped, problems, places = {}, {}, [], {}
             for instance, port, direction, status, times in ports:
                 if status in ("clock", "constant", "unconnected", "undriven", "unloaded"):
                     skipped.setdefault(status, set()).add(group_name(port))
@@ -141,6 +142,11 @@ def main():
                 if used_max is None and used_min is None:
                     skipped.setdefault("untimed at the top", set()).add(group_name(port))
                     continue
+                place = places.setdefault((group_name(port), instance), [None, None])
+                if used_max is not None and (place[0] is None or used_max > place[0]):
+                    place[0] = used_max
+                if used_min is not None and (place[1] is None or used_min < place[1]):
+                    place[1] = used_min
                 entry = groups.setdefault(group_name(port), {"direction": direction, "max": maximum, "min": minimum,
                                                               "used_max": None, "used_min": None, "where": "", "over": 0})
                 over = False
@@ -165,6 +171,10 @@ def main():
                       f"{shown(entry['used_min'])}  {entry['where']:15} {result}", flush=True)
                 if entry["over"]:
                     problems.append(f"{name}: {entry['over']} pins over budget")
+            if args.instances:
+                print(f"  {'ports':22} {'instance':15} {'used max':>9} {'used min':>9}")
+                for (name, instance), (used_max, used_min) in sorted(places.items()):
+                    print(f"  {name:22} {instance:15} {shown(used_max):>9} {shown(used_min):>9}")
             for status, names in sorted(skipped.items()):
                 print(f"  note: not judged, {status}: {', '.join(sorted(names))}")
             if scene["clocks"] != "propagated":

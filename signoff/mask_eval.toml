@@ -1,5 +1,5 @@
 # Mask-evaluation partition sign-off
-include = "signoff/mask_eval.limits.toml"
+include = ["signoff/mask_eval.limits.toml", "signoff/mask_eval.ports.toml"]
 design = "designs/mask_eval.json"
 
 [files]
@@ -15,48 +15,6 @@ sdc = ["constraints/mask_eval.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mask_eval.shift.sdc"]
-
-# Port budgets, as derived in Partition port budgets
-[[timing.port]]
-name = "clk"
-driver = "sky130_fd_sc_hd__clkbuf_8"
-
-[[timing.port]]
-name = "cand_*"
-input_ns = [0.0, 5.5]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 5.0]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "mask_*"
-output_ns = [0.0, 5.5]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "ring_in_*"
-input_ns = [0.0, 5.0]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "ring_out_*"
-output_ns = [0.0, 5.5]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10
 
 # Unread candidate bits
 [[allow]]

@@ -5,6 +5,18 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set rc_script $platform_dir/setRC.tcl
 
+# Read the place-and-route tool's hooks, or plain fallbacks
+# Without a hook file the estimates keep to the layers' wire values.
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+} else {
+  proc estimate_from_extraction_rules {rules} {}
+  proc estimate_from_wire_values {} {}
+  proc repair_on_extracted_routes {rules setup_margin hold_margin slew_margin} {
+    puts "repair on the extracted routes: no hook, left out"
+  }
+}
+
 # Liberty by corner
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}

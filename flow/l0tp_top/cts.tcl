@@ -27,7 +27,7 @@ source $rc_script
 set_dont_use [concat $dont_use $repair_dont_use]
 set_opt_config -copy_registers off
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Take the memory clock pins off the clock net
 # The tree builder would hang the memories on a tree of their own that it
@@ -229,7 +229,7 @@ set_mode func
 estimate_parasitics -placement
 
 # Repair slew, load and the shift enable's tree
-repair_design -case_ports -slew_margin 10 -cap_margin 10
+repair_design -case_ports -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 detailed_placement
 
 # Repair setup, then hold with a margin

@@ -6,7 +6,7 @@ read_sdc constraints/l0tp_top.func.sdc
 source $rc_script
 set_dont_use [concat $dont_use $repair_dont_use]
 set_opt_config -copy_registers off
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 set_routing_layers -signal [join $signal_layers -]
 
 # Put a buffer on every port that switches
@@ -69,6 +69,10 @@ foreach inst [$block getInsts] {
 }
 
 # Place the cells
+# Timing-driven placement keeps the buffers and sizes of its own repair
+# passes. Placed without them, the repair after placement put in 21,195
+# buffers where it had put in 5,582, and detailed routing met 21,800 violations
+# at its seventh iteration, so they stay.
 global_placement -timing_driven -density $place_density
 
 # Find the clock domain of each scan flip-flop
@@ -251,7 +255,7 @@ foreach inst [$block getInsts] {
 # The shift enable and the test mode are held by case analysis in this mode,
 # and are buffered all the same.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -max_wire_length $max_wire_length
 
 # Repair setup at the slow corner
 repair_timing -setup

@@ -37,7 +37,7 @@ proc repair_design_free {margin} {
     unset_case_analysis [get_ports $::test_ports]
   }
   set_mode func
-  repair_design -case_ports -slew_margin $margin -cap_margin $margin
+  repair_design -case_ports -slew_margin $margin -cap_margin $margin -max_wire_length $::max_wire_length
   foreach mode {func shift} {
     read_sdc -mode $mode constraints/l0tp_top.$mode.sdc
     set_mode $mode
@@ -47,8 +47,34 @@ proc repair_design_free {margin} {
 }
 set_dont_use [concat $dont_use $repair_dont_use]
 set_opt_config -copy_registers off
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 set block [ord::get_db_block]
+
+# Take out buffers that only repeat the buffer beside them
+# Repairs at placement and after the tree put a buffer right behind an
+# earlier one, whose only load it then is. Such a pair drives like one cell,
+# so the second buffer goes, and the repairs on the global routes below size
+# or buffer again where a net still needs it. Clock, hold, port and memory
+# pin cells are kept, being dont_touch or of other masters.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} continue
+  foreach iterm [$input getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$driver getMaster] getName]]} continue
+    set near [expr {abs([[$driver getBBox] xCenter] - [[$inst getBBox] xCenter]) \
+      + abs([[$driver getBBox] yCenter] - [[$inst getBBox] yCenter])}]
+    if {$near < 20 * [$block getDbUnitsPerMicron]} { lappend chained [$inst getName] }
+  }
+}
+puts "route: [llength $chained] buffers that only repeat the buffer beside them"
+if {[llength $chained] > 0} {
+  remove_buffers {*}[get_cells $chained]
+  detailed_placement
+}
 
 # Keep signals on met1 to met4
 # Clock nets above the leaves may take met5, where the power straps leave
@@ -86,10 +112,19 @@ global_route -guide_file $build_dir/route.guide -congestion_report_file $build_d
 # load margin is wider, and setup and hold are repaired again behind it. The
 # antenna margin covers the memory and partition pins, whose views carry the
 # gate area of a small cell only.
+#
+# Slew, load and setup are estimated here as the slow corner's extraction
+# will read them. In the crowded candidate trunk the estimate from the wire
+# values alone read a net of 1.1 mm well under the limit that extraction then
+# put at 0.56 ns. Hold at the fast corner keeps the wire values, because the
+# rules are the slow corner's.
 global_route -start_incremental
+estimate_from_extraction_rules $rc_rules(max)
 estimate_parasitics -global_routing
 repair_design_free $routed_slew_margin
 repair_timing -setup -setup_margin $setup_margin
+estimate_from_wire_values
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
@@ -113,6 +148,13 @@ if {[check_antennas] > 0} {
   puts "route: [detailed_route_num_drvs] violations after the antenna repair"
 }
 
+# Repair what the extraction still finds
+# The detailed routes in the crowded candidate trunk run up to a third longer
+# than their global routes, so a few nets still pass the slew limit, and
+# setup slack moves by some tens of picoseconds. The last round repairs them on
+# the slow corner's extraction and routes the changed nets again.
+repair_on_extracted_routes $rc_rules(max) $setup_margin_routed $hold_margin $routed_slew_margin
+
 # Report the extracted routes
 # The slow scenes take the kit's max rules and the fast ones its min rules.
 # A repair on the detailed routes was tried and dropped: its buffers were led
@@ -130,6 +172,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Fill the rows
+# The padding is lifted first, or the fill cells in the padded sites fail the
+# placement check.
+set_placement_padding -masters $padded_cells -left 0 -right 0
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -59,14 +59,20 @@ set test_ports {scan_en scan_mode}
 
 # Placement
 set place_density 0.60
+
+# Cells kept one site apart from their neighbours
+# An o21ai_0 abutting an and2_0 leaves their NPC shapes 0.16 um apart, where
+# the kit's npc.2 asks for 0.27 um, and the tie cell breaks the same rule
+# beside some cells.
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
 set pin_strip 60
 
 # Clock tree
 # Nets above the leaves may use met5, the leaves stay on the signal layers.
 # The skew bound keeps the port registers near the mean arrival that the port
 # budgets count from. The slew aim is at the slow corner, low enough that the
-# clock pins stay under sign-off's 150 ps at the typical one (0.25 and 0.19 ns
-# gave 183 and 153 ps there). Buffers stand at most 450 um apart, because a
+# clock pins stay under sign-off's 150 ps at the typical one (0.25, 0.19 and
+# 0.17 ns gave 183, 153 and 148 ps there, so 0.15 leaves a margin). Buffers stand at most 450 um apart, because a
 # net of 1.5 mm in the ingress strip's tree passed the slew limit once routed
 # and one of 500 um reached it, while 400 um made the trees of the column
 # channels twelve levels deep.
@@ -74,17 +80,19 @@ set clock_trunk_layers {met3 met5}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.25
-set clock_max_slew 0.17
+set clock_max_slew 0.15
 set clock_buffer_distance 450
 set clock_strip_min_sinks 50
 set partition_clock_delay_cell sky130_fd_sc_hd__clkbuf_8
 
 # Timing repair
 # The setup margin covers what sign-off's extraction reads worse than the
-# flow's (0.12 ns on an input path). The repairs take no buffer or inverter
-# of the smallest size, whose slew on a routed wire passed the limit where
-# the estimate had kept within it.
+# flow's (0.12 ns on an input path). The last repair, on the extracted
+# detailed routes, aims for less, since it reads what sign-off reads. The
+# repairs take no buffer or inverter of the smallest size, whose slew on a
+# routed wire passed the limit where the estimate had kept within it.
 set setup_margin 0.2
+set setup_margin_routed 0.1
 set hold_margin 0.1
 set repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkinv_1}
 
@@ -97,8 +105,18 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set routed_slew_margin 30
 
+# Repeaters on long nets
+# Detailed routes in the candidate trunk came out up to a third longer than
+# their global routes, with more coupling than the estimate, and one inverter
+# driving 1.0 mm of it reached 0.56 ns of slew. Repair therefore splits every
+# net longer than 0.7 mm, so that such a detour still meets the limit.
+set max_wire_length 700
+
 # Extraction
 # The kit's rules from its Calibre decks, max for the slow scenes and min for
-# the fast ones, as sign-off extracts.
+# the fast ones, as sign-off extracts. The hand-off views of the typical
+# corner take the nominal rules.
 set rc_rules(max) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules(nom) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 set rc_rules(min) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set corner_rc {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}

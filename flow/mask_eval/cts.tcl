@@ -25,7 +25,7 @@ set_mode func
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Start the clock gates at the largest size
 # The tree builder sizes them again by their load. Started at the smallest

@@ -13,9 +13,8 @@ source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 
-# Keep the tie cells apart from their neighbours
-# A tie cell that abuts some cells breaks the kit's npc.2 spacing rule.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# Keep the cells that break npc.2 when abutted apart from their neighbours
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Buffer the ports
 # Every port that switches gets a buffer of its own at the pin, so that the

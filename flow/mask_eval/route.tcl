@@ -26,7 +26,7 @@ foreach mode {func shift} {
 set_mode func
 source $rc_script
 set_dont_use $dont_use
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Extract the routes with the kit's rules, max for the slow scenes and min
 # for the fast ones
@@ -97,7 +97,10 @@ if {[file size $build/reports/route_drc_repair.rpt] > 0} { error "route: detaile
 
 # Fill the gaps in the rows
 # The decap cells take the wider gaps and the fill cells the rest. Both hold
-# only li1 and the met1 rails, so the routes stay as they are.
+# only li1 and the met1 rails, so the routes stay as they are. The padding
+# is lifted first, or the fill cells in the padded sites fail the placement
+# check.
+set_placement_padding -masters $padded_cells -left 0 -right 0
 filler_placement [concat $decap_cells $filler_cells]
 add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
 add_global_connection -net $power_net -pin_pattern {^VPB$}

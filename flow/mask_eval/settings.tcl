@@ -11,6 +11,12 @@ set core_sites 1507
 set aspect_range {2.0 2.2}
 set place_utilization_max 0.75
 
+# Cells kept one site apart from their neighbours
+# An o21ai_0 abutting an and2_0 leaves their NPC shapes 0.16 um apart, where
+# the kit's npc.2 asks for 0.27 um, and the tie cell breaks the same rule
+# beside some cells.
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
+
 # Pins by edge, as port patterns
 set pins_west {clk rst_n cand_start cand_data*}
 set pins_east {mask_valid mask_hit*}
