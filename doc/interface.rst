@@ -293,11 +293,17 @@ a signed value from -505 to 505.
 
 For each mask and detector, a word qualifies when its count is not zero and LOW <= t <= HIGH. Over the qualifying words (none,
 one or both), IDS is the OR of their ID flags and SUM is the sum of their counts, saturating at 15. The detector passes when
-REQUIRED, VETO and MIN_MULT are all zero, or when all of these hold:
+REQUIRED, VETO, MIN_MULT and MAX_MULT are all zero, or when all of these hold:
 
 - every REQUIRED flag is in IDS,
 - no VETO flag is in IDS,
-- SUM >= MIN_MULT.
+- SUM >= MIN_MULT,
+- MAX_MULT is zero, or SUM <= MAX_MULT.
+
+MAX_MULT, the upper multiplicity cut, exists from the ECO release on. In the frozen design it is always zero, and with every
+MAX_MULT at its reset value of zero the ECO release triggers exactly as the frozen design. A saturated SUM reads as 15, so a
+MAX_MULT of 15 never cuts, and 14 is the lowest cut that rejects a saturated sum. A MAX_MULT below MIN_MULT makes the detector
+fail for every candidate.
 
 A mask hits when its ``MASK_CTRL.ENABLE`` is set and all eight detectors pass.
 
@@ -517,9 +523,9 @@ Each local mask m has a block of 64 addresses from m x 64. Addresses beyond the 
      - RW
      - 0: ``ENABLE``
    * - m x 64 + 17
-     - reserved
-     - RO
-     - Kept for the upper multiplicity cut, 4 bits per detector. Reads as zero.
+     - ``MAX_MULT``
+     - RW
+     - 4d+3:4d: ``MAX_MULT`` of detector d, 0 to 7. In the frozen design this address is reserved and reads as zero.
    * - m x 64 + 18 to 63
      - reserved
      - RO
@@ -538,8 +544,8 @@ Where requests meet
      - Outcome
    * - A ring write to a mask register while candidates are in flight
      - The order is free at field granularity. Each candidate sees the old or the new value of each field, never a mix of bits
-       of one field, but a candidate can see one field new and another old, also within one register (``MIN_MULT`` is compared
-       two cycles after ``LOW`` and ``HIGH``). Change masks with ``ENABLE`` off, or
+       of one field, but a candidate can see one field new and another old, also within one register (``MIN_MULT`` and
+       ``MAX_MULT`` are compared in the same cycle, two cycles after ``LOW`` and ``HIGH``). Change masks with ``ENABLE`` off, or
        accept this for the candidates in flight. Frames admitted after the write's response has left ``ring_out`` see the new
        values.
    * - A write of ``MASK_CFG`` g while mask g fires
