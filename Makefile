@@ -11,6 +11,7 @@ PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SLOW_CORNER := ss_100C_1v60
+FAST_CORNER := ff_n40C_1v95
 
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB := $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -63,7 +64,7 @@ endef
 # $(4) database or netlist that it reads, $(5) other inputs
 define stage_rules
 $(BUILD)/$(1)/$(3).stamp: $(4) FORCE
-	@$$(STAMP) $$@ $(4) flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/settings.tcl) flow/common/platform.tcl $(5) \
+	@$$(STAMP) $$@ $(4) flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/settings.tcl) flow/common/platform.tcl tools/pnr_hooks.tcl $(5) \
 	  --text "$$(pnr_version)"
 
 $(BUILD)/$(1)/$(3).odb $(BUILD)/$(1)/$(3).def &: $(BUILD)/$(1)/$(3).stamp
@@ -76,10 +77,11 @@ endef
 
 # Abstract and timing views of a level, each corner in a session of its own
 define views_rules
-$(1)_VIEWS := $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+$(1)_VIEWS := $(BUILD)/$(1)/views/$(1).lef \
+  $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef)
 
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/$$($(1)_VIEWS_FROM).odb FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1)/$$($(1)_VIEWS_FROM).odb flow/$(1)/views.tcl flow/common/platform.tcl \
+	@$$(STAMP) $$@ $(BUILD)/$(1)/$$($(1)_VIEWS_FROM).odb flow/$(1)/views.tcl flow/common/platform.tcl tools/pnr_hooks.tcl \
 	  $$($(1)_SDC) --text "$$(pnr_version)"
 
 $$($(1)_VIEWS) &: $(BUILD)/$(1)/views.stamp
@@ -201,6 +203,85 @@ clean-%:
 FORCE:
 .PHONY: FORCE synth floorplan power_grid scan place cts route final gds views picture check-floorplan early \
   check-floorplan-fails
+
+# Hand-off views of both levels
+#
+# Each level's folder under HANDOFF_OUT receives its GDS, abstract, timing
+# model and parasitics per corner, netlist and constraints per mode, and
+# MANIFEST.txt lists them with the commit that they were built from. The
+# partition's abstract, models and parasitics are the ones that the top was
+# built with. HANDOFF_PARTITION and HANDOFF_TOP name the build folders that
+# the views come from, so that a changed partition and the top that holds it
+# can be handed off beside the frozen design.
+HANDOFF_OUT ?= $(BUILD)/handoff
+HANDOFF_PARTITION ?= $(BUILD)/mask_eval
+HANDOFF_TOP ?= $(BUILD)/l0tp_top
+HANDOFF_PARTITION_DB ?= $(HANDOFF_PARTITION)/final.odb
+HANDOFF_TOP_DB ?= $(HANDOFF_TOP)/7_final.odb
+HANDOFF_PARTITION_GDS ?= $(HANDOFF_PARTITION)/final.gds
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP)/l0tp_top.gds
+MODES := func shift
+
+PARTITION_OUT := $(HANDOFF_OUT)/mask_eval
+TOP_OUT := $(HANDOFF_OUT)/l0tp_top
+PARTITION_VIEWS := mask_eval.lef $(foreach corner,$(CORNERS),mask_eval_$(corner).lib mask_eval_$(corner).spef)
+PARTITION_WRITTEN := mask_eval.v $(foreach mode,$(MODES),mask_eval.$(mode).sdc)
+TOP_VIEWS := l0tp_top.lef l0tp_top.v l0tp_top.pg.v $(foreach corner,$(CORNERS),l0tp_top_$(corner).lib l0tp_top_$(corner).spef)
+TOP_SDC := $(foreach mode,$(MODES),l0tp_top.$(mode).sdc)
+HANDOFF_FILES := $(addprefix mask_eval/,mask_eval.gds $(PARTITION_VIEWS) $(PARTITION_WRITTEN)) \
+  $(addprefix l0tp_top/,l0tp_top.gds $(TOP_VIEWS) $(TOP_SDC))
+
+# Copy the layouts and the partition's views
+$(PARTITION_OUT)/mask_eval.gds: $(HANDOFF_PARTITION_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_OUT)/l0tp_top.gds: $(HANDOFF_TOP_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(PARTITION_OUT)/,$(PARTITION_VIEWS)): $(PARTITION_OUT)/%: $(HANDOFF_PARTITION)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Partition netlist and constraints, one session per mode
+$(addprefix $(PARTITION_OUT)/,$(PARTITION_WRITTEN)) &: $(HANDOFF_PARTITION_DB) \
+  $(PARTITION_OUT)/mask_eval_$(SLOW_CORNER).spef $(PARTITION_OUT)/mask_eval_$(FAST_CORNER).spef \
+  flow/mask_eval/handoff.tcl flow/mask_eval/settings.tcl flow/common/platform.tcl $(mask_eval_SDC) scripts/handoff.py
+	@mkdir -p $(HANDOFF_PARTITION)/logs
+	for mode in $(MODES); do \
+	  HANDOFF_DB=$(HANDOFF_PARTITION_DB) HANDOFF_OUT=$(PARTITION_OUT) HANDOFF_MODE=$$mode \
+	  $(call place_and_route,flow/mask_eval/handoff.tcl,$(HANDOFF_PARTITION)/logs/handoff_$$mode.log); \
+	done
+	$(PYTHON) scripts/handoff.py sdc $(foreach mode,$(MODES),$(PARTITION_OUT)/mask_eval.$(mode).sdc)
+
+# Top abstract, netlists, timing models and parasitics, one session per corner
+$(addprefix $(TOP_OUT)/,$(TOP_VIEWS)) &: $(HANDOFF_TOP_DB) $(foreach corner,$(CORNERS),$(PARTITION_OUT)/mask_eval_$(corner).lib) \
+  flow/l0tp_top/handoff.tcl flow/l0tp_top/settings.tcl flow/common/platform.tcl $(l0tp_top_SDC)
+	@mkdir -p $(HANDOFF_TOP)/logs
+	for corner in $(CORNERS); do \
+	  BUILD_DIR=$(HANDOFF_TOP) HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_OUT=$(TOP_OUT) HANDOFF_CORNER=$$corner \
+	  MASK_EVAL_LIB=$(PARTITION_OUT)/mask_eval_$$corner.lib \
+	  $(call place_and_route,flow/l0tp_top/handoff.tcl,$(HANDOFF_TOP)/logs/handoff_$$corner.log); \
+	done
+
+# Top constraints, one session per mode
+$(addprefix $(TOP_OUT)/,$(TOP_SDC)) &: $(HANDOFF_TOP_DB) \
+  $(TOP_OUT)/l0tp_top_$(SLOW_CORNER).spef $(TOP_OUT)/l0tp_top_$(FAST_CORNER).spef \
+  $(PARTITION_OUT)/mask_eval_$(SLOW_CORNER).lib $(PARTITION_OUT)/mask_eval_$(FAST_CORNER).lib \
+  flow/l0tp_top/handoff.tcl flow/l0tp_top/settings.tcl flow/common/platform.tcl $(l0tp_top_SDC) scripts/handoff.py
+	for mode in $(MODES); do \
+	  BUILD_DIR=$(HANDOFF_TOP) HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_OUT=$(TOP_OUT) HANDOFF_MODE=$$mode \
+	  MASK_EVAL_LIB=$(PARTITION_OUT)/mask_eval_$(SLOW_CORNER).lib MASK_EVAL_FAST_LIB=$(PARTITION_OUT)/mask_eval_$(FAST_CORNER).lib \
+	  $(call place_and_route,flow/l0tp_top/handoff.tcl,$(HANDOFF_TOP)/logs/handoff_$$mode.log); \
+	done
+	$(PYTHON) scripts/handoff.py sdc $(addprefix $(TOP_OUT)/,$(TOP_SDC))
+
+# Check every view and write the manifest
+handoff: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_FILES))
+	$(PYTHON) scripts/handoff.py manifest --out $(HANDOFF_OUT) $(HANDOFF_FILES)
+
+.PHONY: handoff
 
 # Own checks of the layouts
 #
@@ -331,6 +412,33 @@ check-ir-split:
 	$(PYTHON) scripts/ir_split.py --top $(SIGNOFF_OUT)/l0tp_top/report.json \
 	  --partition $(SIGNOFF_OUT)/mask_eval/report.json
 
+# Placed cells of a level by kind and by the stage that added them
+# The place-and-route tool holds one database per session, so each stage
+# database is read in a session of its own. $(1) level, $(2) report stem,
+# $(3) more options of the report
+l0tp_top_STAGES := 1_floorplan 2_power_grid 3_scan 4_place 5_cts 6_route 7_final
+mask_eval_STAGES := floorplan power_grid scan place cts route final
+
+define cell_kinds_rules
+cell-kinds-$(1):
+	@mkdir -p $(CHECKS)/cell_kinds/$(1)
+	@for stage in $$($(1)_STAGES); do \
+	  CELL_KINDS_DB=$(BUILD)/$(1)/$$$$stage.odb CELL_KINDS_OUT=$(CHECKS)/cell_kinds/$(1) \
+	  $$(call check_session,scripts/cell_kinds.tcl,$(CHECKS)/cell_kinds/$(1)/$$$$stage.log); \
+	  $$(call session_result,$(CHECKS)/cell_kinds/$(1)/$$$$stage.log); \
+	done
+	$(PYTHON) scripts/cell_kinds.py --netlist $(BUILD)/$(1)/synth/$(1).v --text $(2).txt --rst $(2).rst $(3) \
+	  $$(foreach stage,$$($(1)_STAGES),$(CHECKS)/cell_kinds/$(1)/$$(stage).cells.tsv)
+
+.PHONY: cell-kinds-$(1)
+endef
+
+$(eval $(call cell_kinds_rules,l0tp_top,$(CHECKS)/cell_kinds))
+$(eval $(call cell_kinds_rules,mask_eval,$(CHECKS)/cell_kinds_mask_eval,--compact))
+
+cell-kinds: cell-kinds-l0tp_top
+.PHONY: cell-kinds
+
 # Unknown control outputs after reset, in the top's RTL
 $(CHECKS)/xprop/files.f: FORCE
 	@mkdir -p $(CHECKS)/xprop
@@ -439,6 +547,9 @@ signoff:
 	@! grep -qv -e ': SIGNOFF PASS$$' -e ': pass$$' $(VERDICTS)
 
 .PHONY: signoff
+
+# ECO copy of the sources
+include eco.mk
 
 # Continuous integration
 include ci.mk

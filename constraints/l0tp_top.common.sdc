@@ -21,26 +21,19 @@ set_timing_derate -late -cell_delay 2.00 $memory_cells
 # and each has a strong driver beside it to stay well below it.
 set_max_transition 0.5 [current_design]
 
-# Clock and reset drivers
-set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk ring_clk}]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {rst_n ring_rst_n}]
-
 # Primitive streams, from receivers beside the west edge
 set stream_inputs [get_ports {prim*_tdata* prim*_tvalid prim*_tlast}]
 set stream_outputs [get_ports prim*_tready]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $stream_inputs
 set_load 0.010 $stream_outputs
 
 # Request stream, to the serializer across the die
 set request_inputs [get_ports req_tready]
 set request_outputs [get_ports {req_tdata* req_tvalid req_tlast req_tuser}]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $request_inputs
 set_load 0.020 $request_outputs
 
 # Configuration ring
 set ring_inputs [get_ports {ring_in_data* ring_in_valid ring_in_last ring_out_ready}]
 set ring_outputs [get_ports {ring_in_ready ring_out_data* ring_out_valid ring_out_last}]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $ring_inputs
 set_load 0.010 $ring_outputs
 
 # Test ports
@@ -49,8 +42,21 @@ set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set ring_scan_inputs [get_ports {scan_in[4]}]
 set ring_scan_outputs [get_ports {scan_out[4]}]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports {scan_en scan_mode scan_in*}]
+set test_inputs [get_ports {scan_en scan_mode scan_in*}]
 set_load 0.010 [get_ports scan_out*]
+
+# Port drivers
+# The timing views are written with no_port_drivers set, because a driver in
+# the view would be counted into every arc, and the chip drives the pins with
+# cells of its own.
+if {![info exists ::no_port_drivers]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk ring_clk}]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {rst_n ring_rst_n}]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $stream_inputs
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $request_inputs
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $ring_inputs
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $test_inputs
+}
 
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -142,30 +142,60 @@ Signals are routed on met1 to met4, and met5 carries the grid and the clock trun
 Hand-off views
 --------------
 
-The table lists the views that the block is handed over with, for the frozen design and later for the upper multiplicity cut
-(the ECO on the partition). A make target that collects them is not written yet. Today ``make mask_eval-gds mask_eval-views``
-leaves the partition's GDS, LEF and Liberty under ``build/mask_eval/``, and ``make l0tp_top-gds`` the top's GDS, DEF, netlists
-and SPEF under ``build/l0tp_top/``. The top's own LEF and Liberty and every view of the ECO are still to come. The partition's
-views are needed only to read or rebuild the top.
+The block is handed over as one folder per level, ``l0tp_top`` for the block itself and ``mask_eval`` for the partition that it
+holds. You need the partition's views only to read or rebuild the top. Every view is taken from the final routed database of
+its level, and ``MANIFEST.txt`` beside the two folders lists each file with its size and SHA-256 sum and the commit that it was
+built from (``-dirty`` where the checkout had changes).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 30 70
 
-   * - View
-     - Contents
-   * - GDS
-     - Layout of ``l0tp_top`` with the partitions and memories merged, and of ``mask_eval``
-   * - LEF
-     - Abstract of each level, with pins, supply pins and obstructions
-   * - Liberty
-     - Port timing of each level at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-   * - Netlist
-     - Gate-level Verilog of each level
-   * - SPEF
-     - Parasitics of each level at the maximum, nominal and minimum RC corners
-   * - SDC
-     - Constraints of each level in the ``func`` and ``shift`` modes
+   * - File (``LEVEL`` is ``l0tp_top`` or ``mask_eval``)
+     - Contents and use
+   * - ``LEVEL.gds``
+     - Layout. The top's GDS contains the partitions and memories merged, so it is the only layout that you place.
+   * - ``LEVEL.lef``
+     - Abstract with signal and supply pins. The top's abstract blocks met1 to met5 over the whole outline, because no chip
+       signal may cross the block.
+   * - ``LEVEL_CORNER.lib``
+     - Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, for timing the chip with the block as one cell
+   * - ``LEVEL_CORNER.spef``
+     - Extracted parasitics with the kit's maximum RC rules at ss_100C_1v60, nominal at tt_025C_1v80 and minimum at
+       ff_n40C_1v95, for timing the block's netlist in the chip
+   * - ``LEVEL.v``
+     - Gate-level netlist without taps, fill and decap cells, for simulation and flat timing
+   * - ``l0tp_top.pg.v``
+     - The same netlist with the supply connections, for LVS and power analysis
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of the functional and the scan shift mode, for timing the block's netlist
+
+Each Liberty file is a timing model that the router's timing model writer (``write_timing_model``) derives from the final
+database. Each corner is written in a session of its own, so that the fast model contains fast delays only and hold misses at
+the chip level stay visible. The model is written with the clock tree built, so it carries the clock insertion delay to the
+registers, and from the functional constraints without port drivers, because you drive the pins with cells of your own.
+
+The SDC files are the project's constraints as the router reads them on the final database, with propagated clocks and the
+parasitics of the slow and the fast corner, and written back with ``write_sdc``. Each port budget in them is a plain number
+against the clock pin of the register nearest the mean clock arrival (``-reference_pin``), which is how the budgets in
+`Port budgets`_ count. The files source nothing, and the build fails if one contains a ``source`` line or a path in ``/opt``.
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds both folders under ``build/handoff/`` from the final layouts, building those first where they are out
+of date, and checks every view. It fails if a view is missing or empty, if the folder holds a file that is not a view, or if
+an SDC file does not stand alone, and it writes ``MANIFEST.txt`` only when every check passes. Once the layouts are built,
+the views take about half a minute.
+
+The same target hands off a changed partition and the top that holds it. Name their build folders and an output folder of
+their own, for example::
+
+    make handoff HANDOFF_PARTITION=build/mask_eval_eco HANDOFF_TOP=build/l0tp_top_eco HANDOFF_OUT=build/handoff_eco
+
+``HANDOFF_PARTITION_DB``, ``HANDOFF_TOP_DB``, ``HANDOFF_PARTITION_GDS`` and ``HANDOFF_TOP_GDS`` name the final databases and
+layouts where they differ from the names of the frozen build (``final.odb`` and ``final.gds`` in the partition's folder,
+``7_final.odb`` and ``l0tp_top.gds`` in the top's).
 
 Typical-only memory model
 -------------------------

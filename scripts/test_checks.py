@@ -311,13 +311,148 @@ def test_scan_chains_fail_a_cut_chain(tmp_path):
     assert code == 1 and "the chain stops after 1 flip-flops" in text
 
 
+# Hand-off views
+
+def handoff_folder(base, sdc_line=""):
+    (base / "part").mkdir(parents=True)
+    (base / "part" / "part.lef").write_text("MACRO part\nEND part\n")
+    (base / "part" / "part.func.sdc").write_text("create_clock -name clk -period 9.62 [get_ports {clk}]\n"
+                                                 "set_input_delay 5.5 -clock [get_clocks {clk}] [get_ports {a}]\n"
+                                                 + sdc_line)
+    return ["--out", base, "part/part.lef", "part/part.func.sdc"]
+
+
+def test_handoff_lists_every_view(tmp_path):
+    code, text = run("handoff.py", "manifest", *handoff_folder(tmp_path))
+    assert code == 0, text
+    lines = (tmp_path / "MANIFEST.txt").read_text().splitlines()
+    assert lines[0].startswith("commit ") and len(lines[0].split()[1]) >= 40
+    assert lines[2].split()[0] == str((tmp_path / "part" / "part.func.sdc").stat().st_size)
+    assert [line.split()[2] for line in lines[2:]] == ["part/part.func.sdc", "part/part.lef"]
+
+
+def test_handoff_fails_a_missing_view(tmp_path):
+    code, text = run("handoff.py", "manifest", *handoff_folder(tmp_path), "part/part.v")
+    assert code == 1 and "part/part.v is missing" in text
+    assert not (tmp_path / "MANIFEST.txt").exists()
+
+
+def test_handoff_fails_an_empty_view(tmp_path):
+    options = handoff_folder(tmp_path)
+    (tmp_path / "part" / "part.lef").write_text("")
+    code, text = run("handoff.py", "manifest", *options)
+    assert code == 1 and "part/part.lef is empty" in text
+
+
+def test_handoff_fails_a_file_that_is_not_a_view(tmp_path):
+    options = handoff_folder(tmp_path)
+    (tmp_path / "part" / "old.lib").write_text("library (old) {}\n")
+    code, text = run("handoff.py", "manifest", *options)
+    assert code == 1 and "part/old.lib is in the folder but not among the views" in text
+
+
+@pytest.mark.parametrize("line, fault", [("source /opt/signoff/sdc.tcl\n", "sources a file"),
+                                         ("if {1} { source helper.tcl }\n", "sources a file"),
+                                         ("set_input_delay 1 -clock clk [get_ports b] ;# /opt/x\n", "names a path")])
+def test_handoff_fails_an_sdc_that_does_not_stand_alone(tmp_path, line, fault):
+    options = handoff_folder(tmp_path, line)
+    code, text = run("handoff.py", "sdc", tmp_path / "part" / "part.func.sdc")
+    assert code == 1 and fault in text
+    code, text = run("handoff.py", "manifest", *options)
+    assert code == 1 and fault in text
+
+
 @pytest.mark.parametrize("script", ["flat_timing.py", "clock_tree.py", "port_budgets.py", "ir_split.py",
-                                    "check_layers.py", "scan_chains.py"])
+                                    "check_layers.py", "scan_chains.py", "cell_kinds.py", "handoff.py"])
 def test_scripts_fail_without_inputs(tmp_path, script):
     arguments = {"flat_timing.py": [tmp_path / "none"], "clock_tree.py": [tmp_path / "none"],
                  "port_budgets.py": [tmp_path / "none"],
                  "ir_split.py": ["--top", tmp_path / "a.json", "--partition", tmp_path / "b.json"],
                  "check_layers.py": ["--def", tmp_path / "a.def"],
-                 "scan_chains.py": ["--netlist", tmp_path / "a.v", "--top", "a"]}[script]
+                 "scan_chains.py": ["--netlist", tmp_path / "a.v", "--top", "a"],
+                 "cell_kinds.py": ["--netlist", tmp_path / "a.v", tmp_path / "1_floorplan.cells.tsv"],
+                 "handoff.py": ["sdc", tmp_path / "a.sdc"]}[script]
     code, text = run(script, *arguments)
     assert code == 1, text
+
+
+# Cells by kind
+
+CELL_HEADER = "stage\tinstance\tmaster\ttype\tsource\tstatus\tx\ty\tgroup\tinputs\toutputs"
+NET_HEADER = "stage\tnet\ttype\tports\tloads\tspan\trouted"
+KIND_NETLIST = """module top (a, y);
+ input a;
+ output y;
+ sky130_fd_sc_hd__sdfxtp_1 \\u_reg.q$_DFF_P_  (.CLK(clk), .D(a), .Q(n1));
+ sky130_fd_sc_hd__nand2_1 _1_ (.A(n1), .B(a), .Y(n2));
+endmodule
+"""
+
+
+def write_stage(folder, stage, cells, nets):
+    """One stage's tables: cells as (name, master, type, inputs, outputs), nets as (name, loads, span, routed)."""
+    folder.mkdir(parents=True, exist_ok=True)
+    rows = [CELL_HEADER] + [f"{stage}\t{name}\t{master}\t{kind}\tNONE\tPLACED\t1.0\t2.0\t-\t{inputs}\t{outputs}"
+                            for name, master, kind, inputs, outputs in cells]
+    (folder / f"{stage}.cells.tsv").write_text("\n".join(rows) + "\n")
+    rows = [NET_HEADER] + [f"{stage}\t{name}\tSIGNAL\t0\t{loads}\t{span}\t{routed}" for name, loads, span, routed in nets]
+    (folder / f"{stage}.nets.tsv").write_text("\n".join(rows) + "\n")
+    return folder / f"{stage}.cells.tsv"
+
+
+def kind_level(tmp_path, extra=()):
+    """A netlist and the tables of four stages: a register and a gate from synthesis, a tap, and a setup buffer."""
+    netlist = tmp_path / "top.v"
+    netlist.write_text(KIND_NETLIST)
+    synthesized = [("u_reg.q$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1", "CORE", "a", "n1"),
+                   ("_1_", "sky130_fd_sc_hd__nand2_1", "CORE", "n1 a", "n2"),
+                   ("TAP_1", "sky130_fd_sc_hd__tapvpwrvgnd_1", "CORE_WELLTAP", "-", "-")]
+    nets = [("n1", 1, 5.0, "-"), ("n2", 0, 0.0, "-"), ("a", 2, 3.0, "-")]
+    tables = [write_stage(tmp_path / "tables", stage, synthesized, nets)
+              for stage in ("1_floorplan", "2_power_grid", "3_scan")]
+    placed = synthesized + [("rebuffer7", "sky130_fd_sc_hd__buf_2", "CORE", "n2", "n3")] + list(extra)
+    tables.append(write_stage(tmp_path / "tables", "4_place", placed, nets + [("n3", 0, 4.0, "-")]))
+    return netlist, tables
+
+
+def test_cell_kinds_counts_a_level(tmp_path):
+    netlist, tables = kind_level(tmp_path)
+    code, text = run("cell_kinds.py", "--netlist", netlist, *tables, "--rst", tmp_path / "kinds.rst")
+    assert code == 0, text
+    assert "As placed: 3 cells, that is all 4 instances less 0 macros, 1 well taps, 0 fill, 0 decap." in text
+    assert "setup buffers                                   0           0           0           0           1" in text
+    assert "list-table" in (tmp_path / "kinds.rst").read_text()
+
+
+def test_cell_kinds_lists_an_unknown_cell(tmp_path):
+    netlist, tables = kind_level(tmp_path, [("mystery9", "sky130_fd_sc_hd__and2_1", "CORE", "a", "n4")])
+    code, text = run("cell_kinds.py", "--netlist", netlist, *tables)
+    assert code == 0, text
+    assert "Cells that no rule matched: 1" in text and "mystery9 (sky130_fd_sc_hd__and2_1, added by place)" in text
+
+
+def test_cell_kinds_fails_a_missing_stage(tmp_path):
+    netlist, tables = kind_level(tmp_path)
+    code, text = run("cell_kinds.py", "--netlist", netlist, tables[0], tables[3])
+    assert code == 1 and "no table of power_grid, scan, which comes before place" in text, text
+
+
+def test_cell_kinds_fails_an_unknown_stage(tmp_path):
+    netlist, tables = kind_level(tmp_path)
+    stray = write_stage(tmp_path / "tables", "8_signoff", [], [])
+    code, text = run("cell_kinds.py", "--netlist", netlist, *tables, stray)
+    assert code == 1 and "names no known stage" in text, text
+
+
+def test_cell_kinds_fails_a_damaged_line(tmp_path):
+    netlist, tables = kind_level(tmp_path)
+    tables[3].write_text(tables[3].read_text().replace("\tPLACED\t1.0\t2.0\t-\tn2\tn3", "\tPLACED\t1.0"))
+    code, text = run("cell_kinds.py", "--netlist", netlist, *tables)
+    assert code == 1 and "4_place.cells.tsv:5: line not understood" in text, text
+
+
+def test_cell_kinds_fails_a_missing_net_table(tmp_path):
+    netlist, tables = kind_level(tmp_path)
+    (tmp_path / "tables" / "4_place.nets.tsv").unlink()
+    code, text = run("cell_kinds.py", "--netlist", netlist, *tables)
+    assert code == 1 and "4_place.nets.tsv is missing" in text, text
