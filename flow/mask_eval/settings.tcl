@@ -46,9 +46,10 @@ set macro_halo 0
 # registers behind one clock gate lie spread over the partition, so the tree
 # leaves out the smallest inverters and keeps each leaf cluster within
 # 100 um. Without both, routed leaves missed the 0.15 ns slew limit at the
-# typical corner.
+# typical corner. An aim of 0.2 ns gave 138 ps there and, once the port
+# buffers stood at their pins, 167 ps; 0.15 ns gives 106 ps.
 set clock_max_skew 0.15
-set clock_max_slew 0.2
+set clock_max_slew 0.15
 set clock_cluster_diameter 100
 set clock_cells {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8
   sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkbuf_16}
