@@ -34,10 +34,13 @@ set sram_lib $sram_dir/lib/${sram_cell}_TT_1p8V_25C.lib
 
 # Cells that no step may use
 # The probe cells carry metal on every layer, and the lpflow cells belong to
-# other supply schemes.
+# other supply schemes. The router reached SET_B of an sdfstp_4 with a
+# contact beside the cell's own, and the two made one mcon longer than ct.1_b
+# allows, so the set flip-flops stop at size 2.
 set dont_use {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
 }
 
 # Cells that synthesis may not use

@@ -51,30 +51,35 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 set block [ord::get_db_block]
 
 # Take out buffers that only repeat the buffer beside them
-# Repairs at placement and after the tree put a buffer right behind an
-# earlier one, whose only load it then is. Such a pair drives like one cell,
-# so the second buffer goes, and the repairs on the global routes below size
-# or buffer again where a net still needs it. Clock, hold, port and memory
-# pin cells are kept, being dont_touch or of other masters.
-set chained {}
-foreach inst [$block getInsts] {
-  if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
-  set input [[$inst findITerm A] getNet]
-  if {$input eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} continue
-  foreach iterm [$input getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$driver getMaster] getName]]} continue
-    set near [expr {abs([[$driver getBBox] xCenter] - [[$inst getBBox] xCenter]) \
-      + abs([[$driver getBBox] yCenter] - [[$inst getBBox] yCenter])}]
-    if {$near < 20 * [$block getDbUnitsPerMicron]} { lappend chained [$inst getName] }
+# Each repair puts buffers in front of earlier ones, whose only load some of
+# them then are. Such a pair drives like one cell, so the second buffer goes
+# before each global route, and the repairs on the routes size or buffer
+# again where a net still needs it. Clock, hold, port and memory pin cells
+# are kept, being dont_touch or of other masters.
+proc remove_repeated_buffers {} {
+  set block [ord::get_db_block]
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set repeated {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} continue
+    foreach iterm [$input getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$driver getMaster] getName]]} continue
+      set distance [expr {abs([[$driver getBBox] xCenter] - [[$inst getBBox] xCenter]) \
+        + abs([[$driver getBBox] yCenter] - [[$inst getBBox] yCenter])}]
+      if {$distance < $reach} { lappend repeated [$inst getName] }
+    }
+  }
+  puts "route: [llength $repeated] buffers that only repeat the buffer beside them"
+  if {[llength $repeated] > 0} {
+    remove_buffers {*}[get_cells $repeated]
+    detailed_placement
   }
 }
-puts "route: [llength $chained] buffers that only repeat the buffer beside them"
-if {[llength $chained] > 0} {
-  remove_buffers {*}[get_cells $chained]
-  detailed_placement
-}
+remove_repeated_buffers
 
 # Keep signals on met1 to met4
 # Clock nets above the leaves may take met5, where the power straps leave
@@ -103,6 +108,7 @@ check_placement -verbose
 # The repairs leave the nets that they touched crowded where the wires were
 # already tight, and an incremental route leads them far round. A new global
 # route shares the tracks out among all nets again.
+remove_repeated_buffers
 global_route -guide_file $build_dir/route.guide -congestion_report_file $build_dir/reports/congestion_repair.rpt \
   -congestion_iterations 100
 
