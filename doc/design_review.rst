@@ -3,7 +3,8 @@ Design review
 
 The plan was worked through with concrete cases before any design work, and each fault below comes with the case that shows it
 (DR-1 to DR-12). A second pass over the plan added six cases (R2-1 to R2-6). Every fix is part of *Kajaani-L0TP specification*
-and *Kajaani-L0TP interface*.
+and *Kajaani-L0TP interface*. A review of the first sign-off at 4 masks added seven findings on the implementation (R3-1 to
+R3-7), each covered by a run in ``runs/``.
 
 The last column tells whether the run that covers a finding has passed. Testbench runs are named by their test name
 (``+test=``), and all twelve pass in ``signoff run --only bench`` at both levels. A finding whose cover is a layout run takes its state from
@@ -160,3 +161,55 @@ and clock-tree checks, as the README gives them.
        less, or, for E + 1, when the previous packet was dropped.
      - errors
      - passed
+   * - R3-1
+     - The top's rtl check finds 109 registers that differ from the RTL: the upper triangle of ``u_req_resolver.ahead_q`` and
+       the winner index behind it, while the equivalence checker proves the netlist equal to the RTL.
+     - serious
+     - The unpacked array ``ahead_q`` was read as a memory and mapped into two wide words, so the check paired the netlist's
+       flip-flops with wrong bits. The RTL now stores the 120 pairs in one packed vector. Nothing was merged or retimed.
+     - top sign-off (rtl), *Top level: register pairing of the priority order*
+     - see the run table
+   * - R3-2
+     - One pin of the top over the slew limit, ``rebuffer40640/A`` at 0.563 ns against 0.5 ns.
+     - serious
+     - A detailed route in the candidate trunk 34% longer than its global route, with coupling that the estimate from wire
+       values leaves out. The second repair now estimates slew, load and setup from the extraction rules, and a last repair
+       runs on the extracted detailed routes.
+     - top sign-off (electrical), *Top level: the last slew misses in the candidate trunk*
+     - see the run table
+   * - R3-3
+     - The partition's ``cand_data`` and ``ring_out_valid`` need 5.70 and 5.83 ns of the top on ``u_mask_eval_3`` against
+       5.5 ns, and ``scan_out`` needs up to 14.3 ns against 10 ns in shift mode.
+     - serious
+     - The port buffers now stand at their pins (largest pin load 0.216 to 0.014 pF), and every budget is the top's measured use
+       in the worst of the four places plus 0.6 ns (*Partition port budgets*).
+     - ``make check-port-budgets`` on the sign-off extraction, both modes and corners
+     - see the run table
+   * - R3-4
+     - The top places 52,766 cells against 30,931 after synthesis, and no record says what the layout stages added.
+     - minor
+     - ``make cell-kinds`` splits the placed cells by kind and stage. The planned sizes in the specification follow it. Buffers
+       that only repeat the buffer beside them are taken out before global routing; the repair passes of timing-driven
+       placement stay, since placing without them doubled the later repair and the router's violations.
+     - *Top level: placed cells by kind and by stage*
+     - recorded
+   * - R3-5
+     - The top's clock-pin slew is 148 ps against 150 ps and the skew through both levels 0.581 ns against 0.7 ns, with little
+       margin for later changes.
+     - minor
+     - Both trees aim at 0.15 ns of slew at the slow corner. The margins are stated in the clock-tree record.
+     - sign-off (clocks) of both levels, ``make check-clock-tree``
+     - see the run table
+   * - R3-6
+     - ``make signoff`` does not exist, so no single run shows the whole block signed off from a clean checkout.
+     - serious
+     - ``make signoff`` builds every level to GDS, runs a whole sign-off of each, partition first, then every own check, and
+       fails unless all pass.
+     - *Sign-off from a fresh clone*
+     - see the run table
+   * - R3-7
+     - CI never ran end to end from a clean clone.
+     - minor
+     - ``.ci/run`` was run from a fresh clone with an empty home folder, and its time is recorded.
+     - *Continuous integration from a fresh clone*
+     - see the run table

@@ -169,7 +169,7 @@ shift mode. Only ``u_mask_eval_0`` drives ``mask_valid``, which the resolver tak
 held constant in both modes by case analysis, so it has nothing to measure, and it keeps 10 ns. In shift mode the functional
 ports keep their functional budgets.
 
-The budgets stand in ``constraints/mask_eval.common.sdc`` and, for sign-off, in ``signoff/mask_eval.ports.toml``.
+The budgets stand in ``constraints/mask_eval.common.sdc`` and, for sign-off, in ``signoff/mask_eval.common.toml``.
 ``make check-port-budgets`` holds the top's use in all four places to them, from the sign-off extraction of both levels, in both
 modes and at both corners.
 

@@ -13,8 +13,11 @@ corner only, so every memory timing and power figure below is an estimate.
 
 The number of masks per partition is the package parameter ``MASKS_PER_PART`` in ``l0tp_pkg`` (M below), planned 4 and
 accepted from 2 to 5. The four partitions are instantiated without a parameter override, so the block has 4 x M masks, 16 in
-this build. The plan put M = 4 at about 20,500 cells in each partition and 24,000 at the top, 106,000 in all. As built at M = 4, each
-partition places 12,987 cells and the top 52,766, 104,714 in all (the run record *Masks per partition* gives the counts).
+this build. At M = 4 each partition places about 14,900 cells and the top about 54,200, about 113,800 in all, counted as
+placed with well taps, fill and decap cells aside. The first plan put about 20,500 cells in each partition and 24,000 at the
+top. The total held, but the split did not: a partition needs fewer cells than planned, and the top about twice as many,
+because its setup and repair buffers (about 20,000) serve wires of up to 3 mm across the memory field. The run record *Top
+level: placed cells by kind and by stage* splits the counts by kind and stage.
 
 Units
 -----
@@ -350,4 +353,4 @@ The partition's outline and pins and the top's placement stay frozen, and the on
 The frozen design's RTL and scripts stay unchanged so that make rebuilds its database. The ECO is a script on that database, with
 its RTL change as a patch that make applies to a copy, and it has its own sign-off configuration with the frozen limits. It must
 pass sign-off against those limits, match the frozen partition's pin and outline geometry exactly, and change at most 10% of the
-partition's instances (about 2,050 of 20,500).
+partition's instances.

@@ -18,15 +18,15 @@ l0tp_top,wire_length_um,4.78649e+06
 mask_eval,bench_candidate_interval_cycles,2
 mask_eval,bench_input_stall_cycles,0
 mask_eval,bench_latency_max_cycles,14
-mask_eval,cell_area_um2,155686
+mask_eval,cell_area_um2,157973
 mask_eval,core_area_um2,226267
 mask_eval,die_area_um2,237533
 mask_eval,excepted_endpoints,2
 mask_eval,exceptions,3
-mask_eval,hold_slack_ns,0.099884
+mask_eval,hold_slack_ns,0.117852
 mask_eval,period_ns,9.62
-mask_eval,power_mw,9.06156
-mask_eval,setup_slack_ns,0.473862
-mask_eval,synth_cells,11701
+mask_eval,power_mw,9.50418
+mask_eval,setup_slack_ns,0.696132
+mask_eval,synth_cells,11728
 mask_eval,timed_endpoints,14714
-mask_eval,wire_length_um,979919
+mask_eval,wire_length_um,1.01528e+06
