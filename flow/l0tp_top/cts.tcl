@@ -212,7 +212,16 @@ foreach entry $memory_clock_pins {
   $iterm connect $net
   puts [format "cts: %s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$net getName] [expr {$nearest_distance / double($dbu)}] [$nearest getName]]
+
+  # Drive the leaf from the largest clock buffer
+  # The memory pin and its wire, up to 230 um, load the leaf beyond what the
+  # tree built it for, and a clkbuf_8 there gave 160 ps at the registers'
+  # clock pins at the typical corner.
+  foreach leaf_iterm [$net getITerms] {
+    if {[$leaf_iterm isOutputSignal]} { [$leaf_iterm getInst] swapMaster [[ord::get_db] findMaster $clock_root_buffer] }
+  }
 }
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -scenes func_slow
