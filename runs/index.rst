@@ -135,3 +135,84 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 0
      - 14,432 cells, 70.5%
+   * - Top, long nets split at 0.7 mm, partition buffers at pins (``l0tp_top_slew.rst``)
+     - l0tp_top
+     - final, flow figures
+     - +0.267
+     - 0
+     - +0.131
+     - 0
+     - 0 (router), 2 pins over slew
+     - 
+   * - Top placed without the placer's own buffers (``l0tp_top_cell_kinds.rst``)
+     - l0tp_top
+     - detailed routing, stopped
+     - +0.505 (global routes)
+     - 
+     - +0.128
+     - 
+     - 3,876 at iteration 10
+     - 21,195 buffers at placement
+   * - Top, slew and setup estimated from extraction rules, repair on extracted routes (``l0tp_top_slew.rst``)
+     - l0tp_top
+     - final, flow figures
+     - +0.130
+     - 0
+     - +0.107
+     - 0
+     - 0 (router), 0 pins over slew
+     - 
+   * - Partition, buffers at pins, old budgets (``mask_eval_budgets.rst``)
+     - mask_eval
+     - GDS, whole sign-off, drc failed
+     - +0.799
+     - 0
+     - +0.092
+     - 0
+     - 1 (npc.2)
+     - 
+   * - Partition, padded cells, measured budgets (``mask_eval_budgets.rst``)
+     - mask_eval
+     - GDS, whole sign-off, clocks failed
+     - +0.888
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 
+   * - Top, second sign-off at 4 masks, probe (``l0tp_top_rtl_pairing.rst``, ``l0tp_top_slew.rst``)
+     - l0tp_top
+     - GDS, whole sign-off: rtl and slew closed, 1 DRC marker (ct.1_b)
+     - +0.180
+     - 0
+     - +0.129
+     - 0
+     - 1 (ct.1_b)
+     - 
+   * - Partition sign-off, tree at 0.15 ns (``mask_eval_budgets.rst``)
+     - mask_eval
+     - GDS, whole sign-off, PASS (28 passed)
+     - +0.696
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 14,882 cells
+   * - Top sign-off at commit d614a22 (``l0tp_top_signoff.rst``)
+     - l0tp_top
+     - GDS, whole sign-off, clocks failed (159.6 ps)
+     - +0.143
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 54,227 cells
+   * - CI from a fresh clone (``ci_clean_clone.rst``)
+     - both
+     - through detailed routing, every step passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 min 8 s
