@@ -158,8 +158,21 @@ if {[check_antennas] > 0} {
 # The detailed routes in the crowded candidate trunk run up to a third longer
 # than their global routes, so a few nets still pass the slew limit, and
 # setup slack moves by some tens of picoseconds. The last round repairs them on
-# the slow corner's extraction and routes the changed nets again.
+# the slow corner's extraction and routes the changed nets again. It holds
+# slew to a tighter limit than the SDC's, because sign-off's extraction read
+# a net at 0.507 ns that the flow's had kept under 0.5 ns.
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $routed_slew_limit [current_design]
+}
+set_mode func
 repair_on_extracted_routes $rc_rules(max) $setup_margin_routed $hold_margin $routed_slew_margin
+foreach mode {func shift} {
+  read_sdc -mode $mode constraints/l0tp_top.$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
 
 # Report the extracted routes
 # The slow scenes take the kit's max rules and the fast ones its min rules.

@@ -104,6 +104,7 @@ set route_adjustments {}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set routed_slew_margin 30
+set routed_slew_limit 0.45
 
 # Repeaters on long nets
 # Detailed routes in the candidate trunk came out up to a third longer than
