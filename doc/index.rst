@@ -22,6 +22,11 @@ Kajaani-L0TP is the Level-0 trigger-decision processor of the experiment's trigg
      - The review findings, their fixes and the runs that cover them
    * - *Integration notes*
      - Ports, budgets, clocks, resets, scan, power and hand-off views for chip integration
+   * - *Release 1.0*
+     - What release 1.0 holds, the commit and runs that it rests on, and what stays open
 
-The RTL is frozen at commit f602274, which set ``MASKS_PER_PART`` to 4. A later change of the RTL needs a reason from a report,
-a review or a failing test, and the late change of the partition is made as an ECO on the frozen design.
+The RTL was frozen at commit f602274, which set ``MASKS_PER_PART`` to 4. A later change of the RTL needs a reason from a report,
+a review or a failing test. One such change followed, at commit f553703: sign-off's register pairing could not follow the
+resolver's priority order as an unpacked array, so the order is stored as a packed vector (*Design review*, R3-1). The late
+change of the partition, the upper multiplicity cut, is made as an ECO on the frozen design, with its RTL and test changes as
+patches in ``eco/``.
