@@ -297,6 +297,8 @@ CHECKS := $(BUILD)/checks
 EQUIV = $(if $(realpath $(BUILD)),$(realpath $(BUILD))/checks/equiv,$(error $(BUILD) is missing))
 SIGNOFF_OUT ?= $(BUILD)/signoff
 FLAT_FROM ?= signoff
+FLAT_TOP ?= l0tp_top
+FLAT_PARTITION ?= mask_eval
 FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FLAT_SCENES := $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 FLAT_FOLDERS := $(addprefix $(CHECKS)/flat/,$(FLAT_SCENES))
@@ -343,9 +345,9 @@ flat-$(1): $(FLAT_NEEDS)
 	@rm -f $(CHECKS)/flat/$(1)/*.tsv
 	@FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(patsubst func_%,%,$(patsubst shift_%,%,$(1))) \
 	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_OUT=$(CHECKS)/flat/$(1) \
-	FLAT_TOP_NETLIST=$$(call flat_netlist,l0tp_top) FLAT_PARTITION_NETLIST=$$(call flat_netlist,mask_eval) \
-	FLAT_TOP_SPEF=$$(call flat_spef,l0tp_top,$(patsubst func_%,%,$(patsubst shift_%,%,$(1)))) \
-	FLAT_PARTITION_SPEF=$$(call flat_spef,mask_eval,$(patsubst func_%,%,$(patsubst shift_%,%,$(1)))) \
+	FLAT_TOP_NETLIST=$$(call flat_netlist,$(FLAT_TOP)) FLAT_PARTITION_NETLIST=$$(call flat_netlist,$(FLAT_PARTITION)) \
+	FLAT_TOP_SPEF=$$(call flat_spef,$(FLAT_TOP),$(patsubst func_%,%,$(patsubst shift_%,%,$(1)))) \
+	FLAT_PARTITION_SPEF=$$(call flat_spef,$(FLAT_PARTITION),$(patsubst func_%,%,$(patsubst shift_%,%,$(1)))) \
 	$$(call check_session,scripts/flat_session.tcl,$(CHECKS)/flat/$(1)/session.log); \
 	$$(call session_result,$(CHECKS)/flat/$(1)/session.log)
 
@@ -409,8 +411,8 @@ check-layers:
 
 # IR drop of both levels from their sign-off reports
 check-ir-split:
-	$(PYTHON) scripts/ir_split.py --top $(SIGNOFF_OUT)/l0tp_top/report.json \
-	  --partition $(SIGNOFF_OUT)/mask_eval/report.json
+	$(PYTHON) scripts/ir_split.py --top $(SIGNOFF_OUT)/$(FLAT_TOP)/report.json \
+	  --partition $(SIGNOFF_OUT)/$(FLAT_PARTITION)/report.json
 
 # Placed cells of a level by kind and by the stage that added them
 # The place-and-route tool holds one database per session, so each stage
@@ -509,7 +511,7 @@ check-equiv-fails: mask_eval-export
 	@$(call equiv_verdict,$(EQUIV)/mask_eval.damaged)
 	@echo "the equivalence check failed the damaged netlist, as it must"
 
-checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails
+checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails eco-checks-fail
 
 .PHONY: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails checks-fail
 
@@ -519,9 +521,10 @@ checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-sh
 # before the top, and then every own check runs. A failed step does not stop
 # the next one. The run fails unless every level gives SIGNOFF PASS and every
 # check passes, and the verdicts file lists each step.
-SIGNOFF_LEVELS := mask_eval l0tp_top
+SIGNOFF_LEVELS := mask_eval l0tp_top mask_eval_eco l0tp_top_eco
 SIGNOFF_CHECKS := mask_eval-check-floorplan l0tp_top-check-floorplan check-flat-timing check-clock-tree \
-  check-port-budgets check-layers check-ir-split check-xprop check-scan-shift check-equiv
+  check-port-budgets check-layers check-ir-split check-xprop check-scan-shift check-equiv \
+  eco-views eco-changes eco-check-equiv eco-check-scan-shift eco-checks-flat
 VERDICTS := $(BUILD)/signoff/verdicts.txt
 signed_off = $(PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
   $(SIGNOFF_OUT)/$(1)/report.json
@@ -548,8 +551,9 @@ signoff:
 
 .PHONY: signoff
 
-# ECO copy of the sources
+# ECO copy of the sources, and the ECO of the partition
 include eco.mk
+include eco_flow.mk
 
 # Continuous integration
 include ci.mk

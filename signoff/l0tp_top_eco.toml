@@ -10,11 +10,15 @@ patience = 2
 [files]
 synth = "build/l0tp_top/synth/l0tp_top.v"
 def = "build/l0tp_top/7_final.def"
-gds = "build/l0tp_top/l0tp_top.gds"
+gds = "build/eco/l0tp_top/l0tp_top.gds"
 
 # Frozen top
-# The [frozen] table goes here, with the frozen top's final layout as its
-# start.
+# The top keeps its placement and routes as frozen; only the partition inside
+# its four places changes.
+[frozen]
+start = "build/l0tp_top/7_final.def"
+keep = ["placement"]
+reason = "the ECO changes the partition alone, and the top's layout stays as signed off"
 
 # Modes
 [[mode]]
@@ -37,6 +41,6 @@ lef = "build/l0tp_top/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[macro]]
 name = "mask_eval"
 lef = "build/l0tp_top/mask_eval.lef"
-gds = "build/eco/mask_eval/final.gds"
+gds = "build/eco/mask_eval/eco.gds"
 report = "build/signoff/mask_eval_eco/report.json"
 lib = { slow = "build/eco/mask_eval/views/mask_eval_ss_100C_1v60.lib", typical = "build/eco/mask_eval/views/mask_eval_tt_025C_1v80.lib", fast = "build/eco/mask_eval/views/mask_eval_ff_n40C_1v95.lib" }

@@ -4,12 +4,16 @@ design = "designs/mask_eval_eco.json"
 
 [files]
 synth = "build/eco/mask_eval/synth/mask_eval.v"
-def = "build/eco/mask_eval/final.def"
-gds = "build/eco/mask_eval/final.gds"
+def = "build/eco/mask_eval/eco.def"
+gds = "build/eco/mask_eval/eco.gds"
 
 # Frozen partition
-# The [frozen] table goes here, with the frozen partition's final layout as
-# its start and at least the pins and outline kept.
+# The ECO keeps the frozen partition's outline and pins, on which the top
+# places its four copies; its cells, wires and clock tree may change.
+[frozen]
+start = "build/mask_eval/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the upper multiplicity cut is an ECO on the hardened partition, which all four places of the top share"
 
 # Modes
 [[mode]]
