@@ -168,7 +168,7 @@ and clock-tree checks, as the README gives them.
      - The unpacked array ``ahead_q`` was read as a memory and mapped into two wide words, so the check paired the netlist's
        flip-flops with wrong bits. The RTL now stores the 120 pairs in one packed vector. Nothing was merged or retimed.
      - top sign-off (rtl), *Top level: register pairing of the priority order*
-     - see the run table
+     - passed (top sign-off, rtl 6 of 6)
    * - R3-2
      - One pin of the top over the slew limit, ``rebuffer40640/A`` at 0.563 ns against 0.5 ns.
      - serious
@@ -176,7 +176,7 @@ and clock-tree checks, as the README gives them.
        values leaves out. The second repair now estimates slew, load and setup from the extraction rules, and a last repair
        runs on the extracted detailed routes.
      - top sign-off (electrical), *Top level: the last slew misses in the candidate trunk*
-     - see the run table
+     - passed (top sign-off, electrical 19 of 19)
    * - R3-3
      - The partition's ``cand_data`` and ``ring_out_valid`` need 5.70 and 5.83 ns of the top on ``u_mask_eval_3`` against
        5.5 ns, and ``scan_out`` needs up to 14.3 ns against 10 ns in shift mode.
@@ -184,7 +184,7 @@ and clock-tree checks, as the README gives them.
      - The port buffers now stand at their pins (largest pin load 0.216 to 0.014 pF), and every budget is the top's measured use
        in the worst of the four places plus 0.6 ns (*Partition port budgets*).
      - ``make check-port-budgets`` on the sign-off extraction, both modes and corners
-     - see the run table
+     - open: ``cand_data`` 7.10 ns against 5.5 ns, see ``signoff/pending``
    * - R3-4
      - The top places 52,766 cells against 30,931 after synthesis, and no record says what the layout stages added.
      - minor
@@ -199,17 +199,17 @@ and clock-tree checks, as the README gives them.
      - minor
      - Both trees aim at 0.15 ns of slew at the slow corner. The margins are stated in the clock-tree record.
      - sign-off (clocks) of both levels, ``make check-clock-tree``
-     - see the run table
+     - passed (margins in the clock-tree record)
    * - R3-6
      - ``make signoff`` does not exist, so no single run shows the whole block signed off from a clean checkout.
      - serious
      - ``make signoff`` builds every level to GDS, runs a whole sign-off of each, partition first, then every own check, and
        fails unless all pass.
      - *Sign-off from a fresh clone*
-     - see the run table
+     - run, see *Sign-off from a fresh clone*
    * - R3-7
      - CI never ran end to end from a clean clone.
      - minor
      - ``.ci/run`` was run from a fresh clone with an empty home folder, and its time is recorded.
      - *Continuous integration from a fresh clone*
-     - see the run table
+     - passed

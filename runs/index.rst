@@ -216,3 +216,48 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 
      - 
      - 20 min 8 s
+   * - Top sign-off at commit 63b045f (``l0tp_top_signoff.rst``)
+     - l0tp_top
+     - GDS, whole sign-off, electrical failed (2 pins at 0.507 ns)
+     - +0.387
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 
+   * - Top sign-off at commit e4358b8 (``l0tp_top_signoff.rst``)
+     - l0tp_top
+     - GDS, whole sign-off, PASS (30 passed)
+     - +0.387
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 54,300 cells, 60.1%
+   * - Project checks at commit e4358b8 (``l0tp_top_clock_tree.rst``, ``mask_eval_budgets.rst``)
+     - both
+     - flat timing, clock tree, layers, IR split, four-state, scan shift, equivalence, floorplan: pass; port budgets: fail
+     - +0.387 (flat)
+     - 0
+     - +0.107 (flat)
+     - 
+     - 
+     - 
+   * - ECO stage on the partition of commit cec6d1c (``mask_eval_eco.rst``)
+     - mask_eval
+     - ECO routed, views, GDS; 5.87% of cells changed
+     - +0.102
+     - 0
+     - +0.129
+     - 
+     - 0 (router)
+     - 782 cells and 75 diodes added
+   * - ECO stage on the partition of commit e4358b8, three attempts (``mask_eval_eco.rst``)
+     - mask_eval
+     - detailed routing, not closed
+     - 
+     - 
+     - 
+     - 28,045 (incremental)
+     - 8,690 / 15,830 / 8,823
+     - 

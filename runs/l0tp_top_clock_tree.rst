@@ -105,3 +105,42 @@ Open
   across both levels, on sign-off's extracted parasitics, is what holds the 0.7 ns target.
 - The partition's views change as the partition is routed again. The tree is balanced with the views that stand when the
   clock-tree stage runs, so it is built again after each new set.
+
+Margins at the second sign-off
+------------------------------
+
+Both trees now aim at 0.15 ns of slew at the slow corner, and each leaf that takes a memory clock pin is driven by a
+``clkbuf_16``. The figures below are from the whole sign-off runs of both levels at commit e4358b8 and from ``make checks`` on
+their extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Result
+     - Margin
+   * - Clock-pin slew, top, typical corner
+     - 150 ps
+     - 109 ps
+     - 41 ps
+   * - Clock-pin slew, partition, typical corner
+     - 150 ps
+     - 136 ps
+     - 14 ps
+   * - Latest clock arrival through both levels, slow corner
+     - 7.0 ns
+     - 6.22 ns
+     - 0.78 ns
+   * - Skew through both levels, slow corner
+     - 0.7 ns
+     - 0.482 ns
+     - 0.218 ns
+   * - Skew through both levels, fast corner
+     - 0.7 ns
+     - 0.171 ns
+     - 0.529 ns
+
+The mean arrivals at the slow corner are 5.641 ns at the top's registers, 5.587 ns at the memories and 5.563 to 5.572 ns in the
+four partitions. The partition's 14 ps is the thinnest of these margins: its tree aimed at 0.2 ns gave 138 ps and, once the port
+buffers stood at their pins, 167 ps, and at 0.15 ns it gives 106 to 136 ps from run to run.

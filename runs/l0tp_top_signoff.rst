@@ -154,3 +154,58 @@ Open
   was tried on a trial layout and did not cure a like net into a partition pin.
 - **drc.** Four npc.2 markers where an ``o21ai_0`` abuts an ``and2_0``; padding these cells, as the flow pads the tie cell, has
   not been tried. The second run's two ct.1_b markers did not come back.
+
+Second sign-off at 4 masks
+--------------------------
+
+After the partition's port buffers moved to their pins and its budgets were set from the measured use, the top was rebuilt
+and signed off three more times. The changes between them are in *Top level: the last slew misses in the candidate trunk*,
+*Top level: register pairing of the priority order* and *Top level: placed cells by kind and by stage*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit)
+     - Passed
+     - Failed
+     - Setup / hold (ns)
+   * - Probe (9d3ce77, pending rows still listed)
+     - 26
+     - rtl and electrical (their pending rows, nothing failed under them), drc (ct.1_b, 2 markers), levels (partition FAIL),
+       record
+     - +0.180 / +0.129
+   * - d614a22
+     - 29
+     - clocks (159.6 ps at the typical corner, 16 pins)
+     - +0.143 / +0.098
+   * - 63b045f
+     - 29
+     - electrical (2 pins at 0.507 ns)
+     - +0.387 / +0.107
+   * - e4358b8
+     - 30, ``SIGNOFF PASS``
+     -
+     - +0.387 / +0.107
+
+- **ct.1_b.** The router reached ``SET_B`` of an ``sdfstp_4`` with a contact beside the cell's own, and the two made one mcon
+  longer than the rule allows. ``dfstp_4`` and ``sdfstp_4`` are no longer used, and the markers did not come back.
+- **clocks.** The clock pin of ``u_mem_2`` hung on a leaf 229 um from its nearest register, and the leaf's ``clkbuf_8`` gave
+  160 ps at the typical corner. Each leaf that takes a memory clock pin is now driven by a ``clkbuf_16``; the worst clock pin
+  reads 109 ps, 41 ps under the limit.
+- **electrical.** Two pins at 0.507 ns on a net that the flow's own extraction kept under 0.5 ns, so the repair on the
+  extracted routes had nothing to do. That repair now holds slew to 0.45 ns.
+
+The passing run is recorded in ``runs/signoff.csv``. An excerpt of its report::
+
+  PASS  rtl          6 of 6 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        45 of 45 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF PASS l0tp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The first sign-off's open items above are closed: rtl by the packed pairs, electrical by the repairs on extraction, clocks by
+the slew aim and the memory leaves, antenna and drc by the later layouts, which showed neither.
