@@ -130,8 +130,9 @@ scan ports are timed with 10 ns budgets against that clock. Hold ``scan_en`` and
 Power and layers
 ----------------
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, which the memories share. Its grid uses met4 straps outside the memories
-and met5 straps over the whole block, and its supply pins are on met5. Connect the chip grid to them.
+The block has one supply pair, the nets ``VDD`` and ``VSS`` at its pins. The memories' own supply pins, ``vccd1`` and ``vssd1``,
+and the partitions' ``VDD`` and ``VSS`` are joined to them inside the block. Its grid uses met4 straps outside the memories and
+met5 straps over the whole block, and its supply pins are on met5. Connect the chip grid to them.
 
 The static IR-drop budget inside the block is 3% of the supply: 2.0% for the top level and 1.0% inside a partition. The sign-off
 analysis feeds each supply at the block's met5 pins, so the drop of the chip grid up to those pins comes on top of the 3%. The
@@ -196,6 +197,15 @@ their own, for example::
 ``HANDOFF_PARTITION_DB``, ``HANDOFF_TOP_DB``, ``HANDOFF_PARTITION_GDS`` and ``HANDOFF_TOP_GDS`` name the final databases and
 layouts where they differ from the names of the frozen build (``final.odb`` and ``final.gds`` in the partition's folder,
 ``7_final.odb`` and ``l0tp_top.gds`` in the top's).
+
+Upper multiplicity cut
+---------------------
+
+The ECO of release 1.0 adds the register ``MAX_MULT`` at m x 64 + 17 of every local mask (*Kajaani-L0TP interface*). It keeps
+the partition's outline, pins and pin order and the top's placement, so the block's ports, abstract and budgets do not change.
+``MAX_MULT`` resets to zero, and at zero the block triggers exactly as the frozen design, so configuration software written for
+the frozen design needs no change. The ECO's layout has not closed on the release's frozen partition (*Release 1.0*), so the
+hand-off views of ``make handoff`` are those of the frozen design.
 
 Typical-only memory model
 -------------------------
