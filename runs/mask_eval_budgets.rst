@@ -66,6 +66,18 @@ The passing run read setup +0.696 ns and hold +0.118 ns, a worst clock-pin slew 
 limit), the port registers within 0.120 ns of their mean clock arrival, and no DRC marker. Its figures are in
 ``runs/signoff.csv``. The earlier 5-mask and first 4-mask runs are in *Mask evaluation: sign-off*.
 
+An excerpt of its report::
+
+  PASS  lvs          8 of 8 items passed, 127 s
+  PASS  electrical   13 of 13 items passed, 141 s
+  PASS  slack        30 of 30 items passed, 141 s
+  PASS  clocks       10 of 10 items passed, 201 s
+  PASS  bench        15 of 15 items passed, 208 s
+  PASS  drc          3 of 3 items passed, 313 s
+  PASS  mutants      2 of 2 items passed, 470 s
+  SIGNOFF PASS mask_eval: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+
 Not checked here
 ----------------
 
