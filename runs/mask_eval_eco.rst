@@ -60,8 +60,10 @@ path of the station where the frozen layout already had its tightest global rout
      - 15,830
    * - The new cells held to 68% of cell area in each 20 um bin, where they were held to 75%
      - 8,823, most of them shorts on met2 where more nets than tracks meet around (503 to 544, 122 to 258) um
+   * - The new cells held to 60%, and every net routed again by the incremental global route
+     - 25,240
 
-The stage in ``flow/mask_eval/eco.tcl`` is the first of these. The next step is to take the read-back into the station's
+The stage in ``flow/mask_eval/eco.tcl`` is the first of these, the best of the four. The next step is to take the read-back into the station's
 message register with fewer wires, by combining the four masks' bits beside the new registers, and to place the new registers
 away from the station's crowded rows.
 
