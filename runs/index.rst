@@ -261,3 +261,12 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 28,045 (incremental)
      - 8,690 / 15,830 / 8,823
      - 
+   * - ``make signoff`` from a fresh clone of e1fab26 (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - frozen design: both levels PASS, checks pass but port budgets; ECO: stopped at detailed routing
+     - +0.387 (flat)
+     - 0
+     - +0.107 (flat)
+     - 
+     - 
+     - 
