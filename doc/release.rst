@@ -41,8 +41,10 @@ pass, except the partition budgets:
 
 The cause of the budget miss is that the top's flow times each partition by its real timing views, not by the budgets, so its
 repairs on the candidate trunk stop once the whole path meets and spend the share that the partition leaves unused. The whole
-paths meet with 0.387 ns to spare. ``signoff/pending`` lists the three attempts, and the next step is to hold the partition
-pins to their budgets in the top's own repairs.
+paths meet with 0.387 ns to spare. ``signoff/pending`` lists the attempts. A flow-only ``set_max_delay`` on the partition
+inputs in the top's repairs was tried and dropped, because the timing view's setup time at each pin comes off that limit. The
+next step is a budgeted timing view of the partition for the top's repairs, whose input setup times leave the top exactly its
+budgets.
 
 ECO
 ---

@@ -78,6 +78,20 @@ An excerpt of its report::
   SIGNOFF PASS mask_eval: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
 
 
+Budgets in the top's context
+----------------------------
+
+On the sign-off extraction of commit e4358b8 the budgets hold in all four places except three input groups: ``cand_data`` of
+``u_mask_eval_0`` at 7.10 ns against 5.5 ns, ``cand_start`` at 4.11 against 3.5 and ``rst_n`` at 2.49 against 2.3. The top's
+repairs see the partition only through its timing views, so they stop once the whole path meets, and the whole paths meet with
+0.387 ns to spare. Two further steps were tried:
+
+- Budgets derived again from this extraction (``cand_data`` 7.7 ns) were timed on the partition's layout with sign-off's
+  ``--only slack``: the partition then misses setup by 0.80 ns from ``cand_data[245]`` to ``u_input.ref_bin_q[5]``.
+- The top's clock-tree stage held the partition inputs to their budgets with a flow-only ``set_max_delay``. The timing view's
+  setup time at each pin comes off such a limit (2.845 ns at ``ring_in_valid``), and the stage ended at -3.18 ns, so the
+  change was dropped before routing.
+
 Not checked here
 ----------------
 
