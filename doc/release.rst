@@ -1,8 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 of Kajaani-L0TP is the frozen design at ``MASKS_PER_PART`` = 4 with the upper multiplicity cut as an ECO on its
-partition. It is not a signed-off release: the project's check of the partition budgets fails on the frozen design, and the
+Release 1.0 of Kajaani-L0TP is commit 96be47b: the frozen design at ``MASKS_PER_PART`` = 4 with the upper multiplicity cut as an
+ECO on its partition. Its sign-off figures come from the layouts of commit e4358b8, which ``make`` builds unchanged from
+96be47b. It is not a signed-off release: the project's check of the partition budgets fails on the frozen design, and the
 items below stay open. ``signoff run --release`` was not run, since it passes only where nothing is open.
 
 What it holds
