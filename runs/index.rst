@@ -261,6 +261,16 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 28,045 (incremental)
      - 8,690 / 15,830 / 8,823
      - 
+   * - ECO stage on the partition of commit e4358b8, compare at the sums and flip-flops at 95% of each bin, eleven more
+       placement and routing attempts (``mask_eval_eco.rst``)
+     - mask_eval
+     - detailed routing, not closed
+     - 
+     - 
+     - 
+     - 28,162 (incremental)
+     - 5,979 (best; 4,462 after four more routes)
+     - 522 cells made
    * - ``make signoff`` from a fresh clone of e1fab26 (``signoff_fresh_clone.rst``)
      - both, and the ECO
      - frozen design: both levels PASS, checks pass but port budgets; ECO: stopped at detailed routing

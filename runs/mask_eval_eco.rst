@@ -63,9 +63,43 @@ path of the station where the frozen layout already had its tightest global rout
    * - The new cells held to 60%, and every net routed again by the incremental global route
      - 25,240
 
-The stage in ``flow/mask_eval/eco.tcl`` is the first of these, the best of the four. The next step is to take the read-back into the station's
-message register with fewer wires, by combining the four masks' bits beside the new registers, and to place the new registers
-away from the station's crowded rows.
+A map of the frozen routes (wire length per 20 um bin against its tracks, from ``build/mask_eval/final.def``) showed why. Met3,
+the main horizontal layer, is 80 to 100% full from x = 360 to 620 um in every row, where the partition's register values run
+east to the detectors, while met2 stays at 50 to 60%. The multiplicity sums sit in the eastern 70 um, where the rows are
+full of cells, so the 75% limit put every field and its compare in the one strip (x = 480 to 600 um) that had room for
+cells but not for wires. Most violations left were between frozen nets that the new cells and wires pushed aside.
+
+A second series of attempts, on the same frozen layout and with four router threads, each through the first detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Router violations left
+   * - Bins held to 90% of cell area
+     - 8,518
+   * - Only the nets within 20 um of a new cell freed (75%, 90%, 95%), or only those with a pin beside one (75%, 60%)
+     - 9,141 to 14,015
+   * - The compare cells placed at their sums first, in the nearest gaps whatever the room; the flip-flops by room at 75%,
+       90%, 95% and 100%
+     - 7,111, 6,291, **5,979**, 6,071
+   * - As the 95% case, every net freed for the incremental global route
+     - 7,076
+   * - As the 95% case, the four masks' flip-flops of a bit on one write-data net and a field's on one scan-enable net
+     - 6,779
+   * - As the 95% case, new cells held to 15% or 25% of each bin, so that the fields spread north and south
+     - 7,217, 6,567
+   * - Met1 adjustment 0.3 in place of 0.6 for the global route (75% case)
+     - 8,944
+   * - The 95% case routed four more times with other seeds of the router
+     - 5,305, 4,932, 4,712, 4,462
+
+The stage in ``flow/mask_eval/eco.tcl`` now places the compare cells at their sums and the flip-flops at 95%, the best
+single route (5,979 violations, ``make eco-mask_eval``, 1 min 49 s). Further router passes gain about 5% each, so they were
+not added to the stage. The nets that the ECO adds or extends span about 55 mm (half-perimeter, frozen pins included), and the frozen layout has no
+horizontal track to spare where the fields can stand, so the ECO does not close on this frozen partition by placement or
+routing settings. It needs room that the frozen partition does not have: cells moved out of the eastern rows, which the 10%
+limit allows in part but the ECO's frozen placement does not, or a frozen layout with spare rows near the detectors.
 
 Not run
 -------

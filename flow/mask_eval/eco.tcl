@@ -242,15 +242,18 @@ foreach {mask master pins} $block_terms {
 # Registers of the upper cut and their compare
 # Each is a gated 32-bit register like the other mask registers, with a
 # scan flip-flop per bit whose D pin takes the reset-masked write data.
-# A field and its compare start at the multiplicity sum that they read.
 # SUM <= MAX is the carry out of MAX + ~SUM + 1, one majority cell a bit;
-# a maximum of zero passes every sum.
+# a maximum of zero passes every sum. The compare stands at the sum that it
+# reads, in the nearest gaps whatever the room there, so that the frozen
+# sum nets stay short; its flip-flops take the nearest room from there.
+set compare_cells {}
 set flop_master sdfxtp_1
 set gate_master [string map {sky130_fd_sc_hd__ {}} $clock_gate_cell]
 for {set detector 0} {$detector < 8} {incr detector} {
   for {set mask 0} {$mask < 4} {incr mask} {
     set tag ${mask}_$detector
     set sum_registers {}
+    set field_flops {}
     set field_cells {}
     for {set bit 0} {$bit < 4} {incr bit} {
       set field [expr {4 * $detector + $bit}]
@@ -258,7 +261,7 @@ for {set detector 0} {$detector < 8} {incr detector} {
       lappend sum_registers $sum_register
       set name [escaped "u_regs.g_mask\[$mask\].u_max.value\[$field\]"]
       set flop($mask,$field) [cell $flop_master "$name\$_SDFF_PP0_" [list Q $name]]
-      lappend field_cells $flop($mask,$field)
+      lappend field_flops $flop($mask,$field)
       set max($mask,$field) [net $name]
       set limit($bit) $max($mask,$field)
       set sum($bit) [register_net $sum_register]
@@ -275,6 +278,9 @@ for {set detector 0} {$detector < 8} {incr detector} {
       X eco_below_max_$tag]]
     hint [lindex $field_cells 0] $sum_registers
     cluster $field_cells
+    lappend compare_cells {*}$field_cells
+    hint [lindex $field_flops 0] $sum_registers
+    cluster $field_flops
   }
 }
 
@@ -321,16 +327,18 @@ puts "eco: [llength $new_cells] cells of logic and registers made"
 # A cell's anchor is the mean place of the placed cells of its cluster, or
 # else its hint, or else the mean place of the placed cells on its nets
 # with up to 12 pins. It takes the nearest gap in the rows that is
-# wide enough, where the 20 um bin around it stays under 75% of cell area
-# with the cell, so that the new logic leaves room for its wires. The cells
-# that end a frozen path go first, then the others in the order made.
+# wide enough, where the 20 um bin around it stays under 95% of cell area
+# with the cell. The cells that end a frozen path go first, then the
+# compare cells, then the others in the order made. A limit of 75% pushed
+# the fields 100 um west of their sums, into the rows that the frozen
+# routes fill most, and left 2,700 more router violations.
 set bin_size [expr {20 * $dbu}]
 set bin_columns [expr {[$core dx] / $bin_size}]
 set bin_rows [expr {[$core dy] / $bin_size}]
 set bin_room [dict create]
 for {set column 0} {$column < $bin_columns} {incr column} {
   for {set row 0} {$row < $bin_rows} {incr row} {
-    dict set bin_room $column,$row [expr {0.75 * $bin_size * $bin_size}]
+    dict set bin_room $column,$row [expr {0.95 * $bin_size * $bin_size}]
   }
 }
 proc bin_of {x y} {
@@ -450,8 +458,9 @@ proc anchor_of {inst} {
 }
 
 foreach inst $first { place_near $inst [anchor_of $inst] }
+foreach inst $compare_cells { place_near $inst [anchor_of $inst] 0 }
 foreach inst $new_cells {
-  if {$inst ni $first} { place_near $inst [anchor_of $inst] }
+  if {$inst ni $first && $inst ni $compare_cells} { place_near $inst [anchor_of $inst] }
 }
 
 proc pin_point {iterm} {
