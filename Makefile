@@ -451,6 +451,26 @@ check-xprop: $(CHECKS)/xprop/files.f
 	@$(call check_simulation,$<,xprop_tb,$(CHECKS)/xprop/simulation.log,); \
 	$(call simulation_result,$(CHECKS)/xprop/simulation.log)
 
+# Unit testbenches of the partition, the resolver and the ring interface
+# Each runs in four states on the whole RTL and passes on its own PASS line
+# with no error line.
+UNIT_BENCHES := mask_eval req_resolver ring_if
+unit_files = printf '%s\n' $(addprefix $(1),$(call design_files,l0tp_top)) -v $(CELL_MODELS)/primitives.v \
+  -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(2) > $(3)
+unit_result = status=$$?; grep -E 'PASS|FAIL|ERROR' $(1) | tail -3; \
+  test $$status -eq 0 && grep -qE '(^| )PASS$$' $(1) && ! grep -qE 'FAIL|ERROR' $(1)
+
+unit-%: FORCE
+	@mkdir -p $(CHECKS)/unit
+	@$(call unit_files,,tb/unit/$*_tb.sv,$(CHECKS)/unit/$*.f)
+	@echo "unit: $*_tb"
+	@$(call check_simulation,$(CHECKS)/unit/$*.f,$*_tb,$(CHECKS)/unit/$*.log,); \
+	$(call unit_result,$(CHECKS)/unit/$*.log)
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+.PHONY: unit
+
 check-scan-shift: check-scan-shift-mask_eval check-scan-shift-l0tp_top
 check-equiv: check-equiv-mask_eval check-equiv-l0tp_top
 
@@ -523,8 +543,8 @@ checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-sh
 # check passes, and the verdicts file lists each step.
 SIGNOFF_LEVELS := mask_eval l0tp_top mask_eval_eco l0tp_top_eco
 SIGNOFF_CHECKS := mask_eval-check-floorplan l0tp_top-check-floorplan check-flat-timing check-clock-tree \
-  check-port-budgets check-layers check-ir-split check-xprop check-scan-shift check-equiv \
-  eco-views eco-changes eco-check-equiv eco-check-scan-shift eco-checks-flat
+  check-port-budgets check-layers check-ir-split check-xprop check-scan-shift check-equiv unit \
+  eco-unit eco-views eco-changes eco-check-equiv eco-check-scan-shift eco-checks-flat
 VERDICTS := $(BUILD)/signoff/verdicts.txt
 signed_off = $(PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
   $(SIGNOFF_OUT)/$(1)/report.json

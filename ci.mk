@@ -10,9 +10,10 @@ CI_JOBS ?= 3
 ci: ci-tests ci-function ci-early ci-layout ci-checks
 	@echo "ci: every step passed"
 
-# Test the model and the check scripts
+# Test the model, the check scripts and the units
 ci-tests:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model scripts/test_checks.py
+	$(MAKE) unit
 
 # Run the bench, coverage and mutants of each level
 ci-function-%:

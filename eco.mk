@@ -43,4 +43,12 @@ eco-function-%: eco-sources
 
 eco-function: eco-function-mask_eval eco-function-l0tp_top
 
-.PHONY: eco-sources eco-model eco-function
+# Run the partition's unit testbench on the patched sources
+eco-unit: eco-sources
+	@mkdir -p $(CHECKS)/eco_unit
+	@$(call unit_files,$(ECO_SRC)/,$(ECO_SRC)/tb/unit/mask_eval_tb.sv,$(CHECKS)/eco_unit/mask_eval.f)
+	@echo "unit: mask_eval_tb on the patched sources"
+	@$(call check_simulation,$(CHECKS)/eco_unit/mask_eval.f,mask_eval_tb,$(CHECKS)/eco_unit/mask_eval.log,); \
+	$(call unit_result,$(CHECKS)/eco_unit/mask_eval.log)
+
+.PHONY: eco-sources eco-model eco-function eco-unit

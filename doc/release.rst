@@ -58,7 +58,8 @@ names, and keeps every frozen cell where it was.
 On an earlier frozen partition (commit cec6d1c) the stage closed: it changed 5.87% of the partition's cells (782 cells and 75
 diodes added, nothing moved, resized or removed), kept the abstract's outline, pins and pin shapes, and gave a netlist that the
 equivalence checker proves equal to the patched RTL. On the frozen partition of the release (commit e4358b8) its detailed
-routes keep 8,690 violations at best, where the new logic meets the station's read path in the partition's most crowded rows.
+routes keep 5,979 violations at best (commit 5763eea), because the frozen routes fill the main horizontal layer across the
+middle of the partition, where alone the new registers find room.
 The ECO's sign-off runs, its flat checks and its hand-off views therefore wait for a routed ECO layout. The run record
 *Partition: the upper multiplicity cut as an ECO* gives the attempts.
 
@@ -75,14 +76,12 @@ Open items
      - ``cand_data`` 7.10 ns against 5.5 ns on ``u_mask_eval_0``
      - the top's repairs see the partition's timing views, not its budgets
    * - The ECO's detailed routes on the release's frozen partition
-     - 8,690 router violations at best (three attempts)
-     - the new registers' read-back and write data meet the station's read path in the partition's most crowded rows
+     - 5,979 router violations at best (commit 5763eea, fifteen attempts)
+     - the frozen routes fill met3 from x = 360 to 620 um in every row, and the new registers find room for cells only
+       there
    * - ``make signoff`` from a fresh clone
      - see *Sign-off from a fresh clone*
      - 
-   * - The partition's unit testbench on the ECO copy
-     - it still expects register m x 64 + 17 to read zero
-     - the unit bench in ``tb/unit`` is not patched by ``eco/``; the top-level bench is
    * - Hand-off views of the ECO
      - not built
      - ``make handoff`` was run on the frozen design's layouts only
