@@ -94,6 +94,26 @@ A second series of attempts, on the same frozen layout and with four router thre
    * - The 95% case routed four more times with other seeds of the router
      - 5,305, 4,932, 4,712, 4,462
 
+Four diagnostic runs of the 95% case, on scratch copies of the stage, show where the violations come from. None of them is
+a valid ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Router violations left
+   * - The whole ECO, every wire destroyed and a full global route (not incremental)
+     - 6,642
+   * - Without the read-back
+     - 5,598
+   * - Without the compare and the cut (flip-flops, clock branches and read-back)
+     - 3,185
+   * - Flip-flops and clock branches alone
+     - 1,513
+
+Even the 128 flip-flops alone, with their write data, scan and clock, leave 1,513 violations where they stand, and a full
+reroute does no better than the incremental one, so the limit is the room for wires, not the routing method.
+
 The stage in ``flow/mask_eval/eco.tcl`` now places the compare cells at their sums and the flip-flops at 95%, the best
 single route (5,979 violations, ``make eco-mask_eval``, 1 min 49 s). Further router passes gain about 5% each, so they were
 not added to the stage. The nets that the ECO adds or extends span about 55 mm (half-perimeter, frozen pins included), and the frozen layout has no
