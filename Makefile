@@ -37,8 +37,15 @@ l0tp_top_BLACKBOXES := mask_eval
 l0tp_top_NEEDS := $(MASK_EVAL_LEF) $(MASK_EVAL_LIB)
 MASK_EVAL_FAST_LIB := $(BUILD)/mask_eval/views/mask_eval_ff_n40C_1v95.lib
 MASK_EVAL_GDS := $(BUILD)/mask_eval/final.gds
-l0tp_top_ENV := NETLIST=$(BUILD)/l0tp_top/synth/l0tp_top.v MASK_EVAL_LEF=$(MASK_EVAL_LEF) MASK_EVAL_LIB=$(MASK_EVAL_LIB) \
+l0tp_top_ENV := NETLIST=$(BUILD)/l0tp_top/synth/l0tp_top.v MASK_EVAL_LEF=$(MASK_EVAL_LEF) \
   MASK_EVAL_FAST_LIB=$(MASK_EVAL_FAST_LIB)
+
+# The top's stages that repair setup take the partition's budgeted slow view,
+# in which each input's setup time leaves the top exactly its port budget.
+# The other stages, the hand-off, sign-off and every check take the real one.
+MASK_EVAL_BUDGETED_LIB := $(BUILD)/mask_eval/budget/mask_eval_$(SLOW_CORNER).lib
+l0tp_top_BUDGETED_STAGES := place cts route
+l0tp_top_stage_env = MASK_EVAL_LIB=$(if $(filter $(1),$(l0tp_top_BUDGETED_STAGES)),$(MASK_EVAL_BUDGETED_LIB),$(MASK_EVAL_LIB))
 
 # Synthesis of a level
 define synth_rules
@@ -69,7 +76,8 @@ $(BUILD)/$(1)/$(3).stamp: $(4) FORCE
 
 $(BUILD)/$(1)/$(3).odb $(BUILD)/$(1)/$(3).def &: $(BUILD)/$(1)/$(3).stamp
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	BUILD_DIR=$(BUILD)/$(1) $$($(1)_ENV) $$(call place_and_route,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
+	BUILD_DIR=$(BUILD)/$(1) $$($(1)_ENV) $$(call $(1)_stage_env,$(2)) \
+	$$(call place_and_route,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
 
 $(1)-$(2): $(BUILD)/$(1)/$(3).odb
 .PHONY: $(1)-$(2)
@@ -143,15 +151,42 @@ mask_eval-signoff: $(BUILD)/mask_eval/synth/mask_eval.v $(BUILD)/mask_eval/final
 
 .PHONY: mask_eval-gds mask_eval-signoff
 
+# Budgeted slow view of the partition
+# The mean clock insertion of the partition's flip-flops comes from its final
+# database, timed with the slow views' extraction and constraints.
+MASK_EVAL_INSERTION := $(BUILD)/mask_eval/budget/clock_insertion_$(SLOW_CORNER).tsv
+
+$(BUILD)/mask_eval/budget.stamp: $(mask_eval_VIEWS) FORCE
+	@$(STAMP) $@ $(BUILD)/mask_eval/$(mask_eval_VIEWS_FROM).odb $(MASK_EVAL_LIB) \
+	  $(BUILD)/mask_eval/views/mask_eval_$(SLOW_CORNER).spef flow/mask_eval/clock_insertion.tcl flow/common/platform.tcl \
+	  tools/pnr_hooks.tcl scripts/budget_view.py scripts/port_budgets.py scripts/clock_tree.py scripts/flat_figures.py \
+	  $(mask_eval_SDC) $(l0tp_top_SDC) --text "$(pnr_version)"
+
+$(MASK_EVAL_INSERTION) $(MASK_EVAL_BUDGETED_LIB) &: $(BUILD)/mask_eval/budget.stamp
+	@mkdir -p $(BUILD)/mask_eval/budget $(BUILD)/mask_eval/logs
+	BUILD_DIR=$(BUILD)/mask_eval VIEWS_FROM=$(mask_eval_VIEWS_FROM) VIEW_CORNER=$(SLOW_CORNER) \
+	INSERTION_OUT=$(MASK_EVAL_INSERTION) \
+	$(call place_and_route,flow/mask_eval/clock_insertion.tcl,$(BUILD)/mask_eval/logs/clock_insertion.log)
+	@grep '^clock_insertion: ' $(BUILD)/mask_eval/logs/clock_insertion.log
+	$(PYTHON) scripts/budget_view.py $(MASK_EVAL_LIB) --insertion $(MASK_EVAL_INSERTION) --corner $(SLOW_CORNER) \
+	  --partition-sdc constraints/mask_eval.func.sdc --top-sdc constraints/l0tp_top.func.sdc -o $(MASK_EVAL_BUDGETED_LIB)
+
+mask_eval-budget-view: $(MASK_EVAL_BUDGETED_LIB)
+.PHONY: mask_eval-budget-view
+
 TOP_INPUTS := flow/l0tp_top/views.tcl $(l0tp_top_NEEDS)
 $(eval $(call stage_rules,l0tp_top,floorplan,1_floorplan,$(BUILD)/l0tp_top/synth/l0tp_top.v,$(TOP_INPUTS) $(l0tp_top_SDC)))
 $(eval $(call stage_rules,l0tp_top,power_grid,2_power_grid,$(BUILD)/l0tp_top/1_floorplan.odb,$(TOP_INPUTS)))
 $(eval $(call stage_rules,l0tp_top,scan,3_scan,$(BUILD)/l0tp_top/2_power_grid.odb,$(TOP_INPUTS)))
-$(eval $(call stage_rules,l0tp_top,place,4_place,$(BUILD)/l0tp_top/3_scan.odb,$(TOP_INPUTS) $(l0tp_top_SDC)))
+$(eval $(call stage_rules,l0tp_top,place,4_place,$(BUILD)/l0tp_top/3_scan.odb,\
+  $(TOP_INPUTS) $(MASK_EVAL_BUDGETED_LIB) $(l0tp_top_SDC)))
 TOP_TIMED_INPUTS := $(TOP_INPUTS) $(MASK_EVAL_FAST_LIB) $(l0tp_top_SDC)
-$(eval $(call stage_rules,l0tp_top,cts,5_cts,$(BUILD)/l0tp_top/4_place.odb,$(TOP_TIMED_INPUTS)))
-$(eval $(call stage_rules,l0tp_top,route,6_route,$(BUILD)/l0tp_top/5_cts.odb,$(TOP_TIMED_INPUTS)))
+$(eval $(call stage_rules,l0tp_top,cts,5_cts,$(BUILD)/l0tp_top/4_place.odb,$(TOP_TIMED_INPUTS) $(MASK_EVAL_BUDGETED_LIB)))
+$(eval $(call stage_rules,l0tp_top,route,6_route,$(BUILD)/l0tp_top/5_cts.odb,$(TOP_TIMED_INPUTS) $(MASK_EVAL_BUDGETED_LIB)))
 $(eval $(call stage_rules,l0tp_top,final,7_final,$(BUILD)/l0tp_top/6_route.odb,$(TOP_TIMED_INPUTS)))
+
+# Make the budgeted view before the stages that read it
+$(foreach stage,4_place 5_cts 6_route,$(BUILD)/l0tp_top/$(stage).stamp): $(MASK_EVAL_BUDGETED_LIB)
 
 # Top GDS: the final layout with the kit's cells, the memories and the
 # partition, whose pin shapes are drawn on their metal layers

@@ -51,12 +51,13 @@ sign-off command on it. Every size and margin that the scripts and the floorplan
 ``flow/l0tp_top/settings.tcl``. The scripts find the memories, the partitions, the supply bands and the clock strips by query,
 so you change the floorplan there and not in the scripts.
 
-The top reads the partition's abstract and timing views from ``build/mask_eval/views/``. The partition's own make rules
-rebuild them when its layout changes, so while the partition is being worked on you build the top against the views as they
-stand: give make ``-o`` with the partition's view and GDS files, for example
+The top reads the partition's abstract and timing views from ``build/mask_eval/views/``, and its placement, clock-tree and
+routing stages read the budgeted slow view from ``build/mask_eval/budget/`` (*Partition port budgets*). The partition's own make
+rules rebuild them when its layout changes, so while the partition is being worked on you build the top against the views as
+they stand: give make ``-o`` with the partition's view and GDS files, for example
 ``make -o build/mask_eval/views/mask_eval.lef -o build/mask_eval/views/mask_eval_ss_100C_1v60.lib
 -o build/mask_eval/views/mask_eval_tt_025C_1v80.lib -o build/mask_eval/views/mask_eval_ff_n40C_1v95.lib
--o build/mask_eval/final.gds l0tp_top-gds``.
+-o build/mask_eval/budget/mask_eval_ss_100C_1v60.lib -o build/mask_eval/final.gds l0tp_top-gds``.
 
 Outline
 -------

@@ -3,7 +3,8 @@ Partition port budgets
 
 The mask-evaluation partition is hardened once and placed four times in the partition column, between the builder channel on
 its west side and the resolver strip on its east side. Its port budgets must hold in every one of the four places, so they are
-set by the longest connection that any place gives, and the top is timed with the partition's own timing views.
+set by the longest connection that any place gives. The top's repairs time the partition with a budgeted copy of its slow
+timing view, and everything else reads the partition's own views.
 
 Convention
 ----------
@@ -172,6 +173,64 @@ ports keep their functional budgets.
 The budgets stand in ``constraints/mask_eval.common.sdc`` and, for sign-off, in ``signoff/mask_eval.common.toml``.
 ``make check-port-budgets`` holds the top's use in all four places to them, from the sign-off extraction of both levels, in both
 modes and at both corners.
+
+Budgeted timing view
+--------------------
+
+The partition's own timing view gives each input the setup time that the partition's logic needs, and for most inputs that is
+far less than the share that the budget leaves it. Timed with that view, the top's repairs stop once the whole path from the
+top's register to the partition's register meets, so the top spends the partition's unused share. The top's stages that repair
+setup (placement, clock tree and routing) therefore read a copy of the slow view in which the setup time of every budgeted input
+is raised to ``S = T - u - D - I``. T is the core period (9.62 ns) and u the setup uncertainty (0.3 ns) of the top's functional
+SDC, D is the input's budget, and I is the mean clock insertion from the partition's clock pin to its flip-flops at the slow
+corner. The top's required time at the pin is then its clock arrival at the pin plus I plus D, which is the budget counted from
+the mean clock arrival at the partition's flip-flops. A table entry that is already larger than S stays as it is, so the copy
+is never more optimistic than the real view. Hold arcs, outputs and the library and cell names are those of the real view. The
+top's final stage, the hand-off, sign-off and every check read the real views.
+
+I is measured on the partition's final database (``flow/mask_eval/clock_insertion.tcl``), timed as the views are, with the
+functional constraints without port drivers and the slow views' extraction. Each flip-flop counts with the midpoint of its
+early and late latency, as in the flat timing that ``make check-port-budgets`` judges. ``scripts/budget_view.py`` reads the
+budgets from the partition's SDC and writes the copy to ``build/mask_eval/budget/``, and ``make mask_eval-budget-view`` builds
+it alone. The script fails on a budgeted port that the view lacks, on a table that it cannot read and on an arc of a kind that
+the budgets do not cover.
+
+.. list-table:: Setup times of the budgeted view, slow corner, I = 1.691 ns over 2,896 flip-flops
+   :header-rows: 1
+
+   * - Ports
+     - Budget D (ns)
+     - S (ns)
+     - Lowest entry of the real view (ns)
+   * - ``cand_data`` (240 connected bits)
+     - 5.5
+     - 2.129
+     - -1.109
+   * - ``cand_start``
+     - 3.5
+     - 4.129
+     - 2.085
+   * - ``rst_n``
+     - 2.3
+     - 5.329
+     - 3.169
+   * - ``ring_in_data``
+     - 3.8
+     - 3.829
+     - -0.878
+   * - ``ring_in_valid``, ``ring_in_last``
+     - 3.0
+     - 4.629
+     - 2.268, -0.926
+
+Every table entry of these pins was below S, so each was raised. ``scan_in`` has a false path in the functional SDC and keeps
+its arcs, and ``scan_en`` and the 16 unconnected ``cand_data`` bits have no setup arc.
+
+Note that the copy is a little stricter than the budget in two ways. I is taken with no slew at the clock pin, while the top's
+tree gives the pin some slew, which makes the partition's flip-flops a few tens of picoseconds later. The top's setup check also
+takes the early, derated clock arrival at the pin, while the budgets count from the mean. At placement the clocks are ideal, so
+the partition's flip-flops are taken to switch at I after the top's, and the copy is looser than the budget by I until the tree
+is built.
 
 Drivers and loads
 -----------------

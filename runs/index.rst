@@ -280,3 +280,12 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 
      - 
      - 
+   * - Top from placement with the partition's budgeted view (``l0tp_top_budgeted_view.rst``)
+     - l0tp_top
+     - GDS, whole sign-off, PASS (31 passed); port budgets: fail on ``ring_out_valid`` only
+     - +0.653
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 53,985 cells, 60.0%

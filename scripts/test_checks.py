@@ -202,6 +202,126 @@ def test_port_budgets_fail_an_unread_delay(tmp_path):
     assert code == 1 and "not understood" in text
 
 
+# Budgeted timing view
+
+VIEW = """/* written by the test */
+library (part_ss_100C_1v60) {
+  time_unit : "1ns";
+  cell ("part") {
+    pin("clk") {
+      direction : input;
+      clock : true;
+    }
+    pin("cand_start") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("0.5");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : SETUP_KIND;
+        rise_constraint(template_1) {
+ values("1.0,5.0",\\
+ "0.5,SETUP_VALUE");
+        }
+        fall_constraint(scalar) {
+          values("0.2");
+        }
+      }
+    }
+    bus("cand_data") {
+      bus_type : cand_data;
+      direction : input;
+    pin("cand_data[0]") {
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("-1.0");
+        }
+      }
+    }
+    pin("cand_data[1]") {
+    }
+    }
+    pin("rst_n") {
+      direction : input;
+    }
+    pin("mask_valid") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) {
+          values("2.5");
+        }
+      }
+    }
+  }
+}
+"""
+
+
+def budget_view_inputs(base, setup_kind="setup_rising", setup_value="4.0", line=""):
+    """A small timing view, the partition's and the top's SDC and a clock insertion of 1.5 ns."""
+    base.mkdir(parents=True, exist_ok=True)
+    liberty = base / "part_ss_100C_1v60.lib"
+    liberty.write_text(VIEW.replace("SETUP_KIND", setup_kind).replace("SETUP_VALUE", setup_value))
+    (base / "common.sdc").write_text("\n".join([
+        "set_input_delay {*}$outside -max 5.5 [get_ports {cand_data[*]}]",
+        "set_input_delay {*}$outside -max 3.5 [get_ports cand_start]",
+        "set_input_delay {*}$outside -min 0.0 [get_ports {cand_data[*] cand_start}]",
+        "set_input_delay {*}$outside -max 2.3 [get_ports rst_n]",
+        "set_output_delay {*}$outside -max 5.6 [get_ports mask_valid]",
+        line]) + "\n")
+    (base / "part.sdc").write_text("\n".join([
+        "create_clock -name clk -period 9.62 [get_ports clk]",
+        "set_clock_uncertainty -setup 0.3 [get_clocks clk]",
+        f"source {base / 'common.sdc'}"]) + "\n")
+    (base / "top.sdc").write_text("\n".join([
+        "create_clock -name clk -period 9.62 [get_ports clk]",
+        "create_clock -name ring_clk -period 50.0 [get_ports ring_clk]",
+        "set_clock_uncertainty -setup 0.3 [get_clocks clk]"]) + "\n")
+    (base / "insertion.tsv").write_text("insertion\tclk\tss_100C_1v60\t1.5000\t10\t1.4\t1.6\n")
+    return [liberty, "--insertion", base / "insertion.tsv", "--partition-sdc", base / "part.sdc",
+            "--top-sdc", base / "top.sdc", "-o", base / "out" / "part_ss_100C_1v60.lib"]
+
+
+def test_budget_view_raises_setup_to_the_budget(tmp_path):
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path))
+    assert code == 0, text
+    written = (tmp_path / "out" / "part_ss_100C_1v60.lib").read_text()
+    # cand_start: 9.62 - 0.3 - 3.5 - 1.5 = 4.32, with the larger entry kept
+    assert 'values("4.32,5.0",\\\n "4.32,4.32");' in written
+    assert 'values("4.32");' in written
+    # cand_data[0]: 9.62 - 0.3 - 5.5 - 1.5 = 2.32
+    assert 'values("2.32");' in written
+    assert 'values("0.5");' in written and 'values("2.5");' in written
+    assert "library (part_ss_100C_1v60)" in written and 'cell ("part")' in written
+    assert "no setup arc: 2 pins (cand_data[*], rst_n)" in text
+
+
+def test_budget_view_fails_a_pin_that_the_liberty_lacks(tmp_path):
+    inputs = budget_view_inputs(tmp_path, line="set_input_delay {*}$outside -max 3.0 [get_ports ring_in_valid]")
+    code, text = run("budget_view.py", *inputs)
+    assert code == 1 and "budgets ring_in_valid, which" in text and "lacks as an input pin" in text, text
+    assert not (tmp_path / "out" / "part_ss_100C_1v60.lib").exists()
+
+
+def test_budget_view_fails_an_unread_table(tmp_path):
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path, setup_value="4.0x"))
+    assert code == 1 and "are not numbers" in text, text
+
+
+def test_budget_view_fails_an_arc_that_the_budgets_do_not_cover(tmp_path):
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path, setup_kind="setup_falling"))
+    assert code == 1 and "setup_falling, which the budgets do not cover" in text, text
+
+
 # Routing layers
 
 def layers_def(path, wires):
@@ -363,7 +483,8 @@ def test_handoff_fails_an_sdc_that_does_not_stand_alone(tmp_path, line, fault):
 
 
 @pytest.mark.parametrize("script", ["flat_timing.py", "clock_tree.py", "port_budgets.py", "ir_split.py",
-                                    "check_layers.py", "scan_chains.py", "cell_kinds.py", "handoff.py"])
+                                    "check_layers.py", "scan_chains.py", "cell_kinds.py", "handoff.py",
+                                    "budget_view.py"])
 def test_scripts_fail_without_inputs(tmp_path, script):
     arguments = {"flat_timing.py": [tmp_path / "none"], "clock_tree.py": [tmp_path / "none"],
                  "port_budgets.py": [tmp_path / "none"],
@@ -371,7 +492,8 @@ def test_scripts_fail_without_inputs(tmp_path, script):
                  "check_layers.py": ["--def", tmp_path / "a.def"],
                  "scan_chains.py": ["--netlist", tmp_path / "a.v", "--top", "a"],
                  "cell_kinds.py": ["--netlist", tmp_path / "a.v", tmp_path / "1_floorplan.cells.tsv"],
-                 "handoff.py": ["sdc", tmp_path / "a.sdc"]}[script]
+                 "handoff.py": ["sdc", tmp_path / "a.sdc"],
+                 "budget_view.py": [tmp_path / "a.lib", "--insertion", tmp_path / "a.tsv", "-o", tmp_path / "b.lib"]}[script]
     code, text = run(script, *arguments)
     assert code == 1, text
 

@@ -1,0 +1,364 @@
+#!/usr/bin/env python3
+"""Budgeted timing view of the partition."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from clock_tree import sdc_files
+from flat_figures import CORE_CLOCK, CannotRun
+from port_budgets import DELAY, FALSE_PATH, PERIOD, UNCERTAINTY, port_regex
+
+TOKEN = re.compile(r'(\s+|\\\n|/\*.*?\*/)|("(?:[^"\\]|\\.)*")|([{}();:])|([^\s{}();:"\\]+)', re.S)
+SETUP_TYPES = {"setup_rising", "recovery_rising"}
+KEPT_TYPES = {"hold_rising", "removal_rising", "combinational", "combinational_rise", "combinational_fall",
+              "rising_edge", "falling_edge", "min_pulse_width", "minimum_period", "min_clock_tree_path",
+              "max_clock_tree_path"}
+CONSTRAINT_TABLES = {"rise_constraint", "fall_constraint"}
+
+
+class Group:
+    def __init__(self, kind, name, parent=None):
+        self.kind = kind
+        self.name = name
+        self.parent = parent
+        self.children = []
+        self.attributes = {}
+        self.tables = {}
+
+    def where(self):
+        names = []
+        group = self
+        while group is not None and group.kind != "file":
+            names.append(f"{group.kind}({group.name})" if group.name else group.kind)
+            group = group.parent
+        return "/".join(reversed(names))
+
+
+def tokens(text, path):
+    """Tokens of a Liberty file as (kind, text, start, end), without blanks and comments."""
+    found = []
+    position = 0
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise CannotRun(f"{path}:{line}: Liberty text not understood: {text[position:position + 40]!r}")
+        if match.group(2):
+            found.append(("string", match.group(2), match.start(), match.end()))
+        elif match.group(3):
+            found.append((match.group(3), match.group(3), match.start(), match.end()))
+        elif match.group(4):
+            found.append(("word", match.group(4), match.start(), match.end()))
+        position = match.end()
+    return found
+
+
+def parse_liberty(text, path):
+    """Groups of a Liberty file; each keeps its simple attributes and the string tokens of its values."""
+    items = tokens(text, path)
+    root = Group("file", "")
+    group = root
+    index = 0
+
+    def fail(at, message):
+        line = text.count("\n", 0, items[min(at, len(items) - 1)][2]) + 1
+        raise CannotRun(f"{path}:{line}: {message}")
+
+    while index < len(items):
+        kind, word = items[index][:2]
+        if kind == "}":
+            if group is root:
+                fail(index, "unmatched }")
+            group = group.parent
+            index += 1
+            continue
+        if kind != "word":
+            fail(index, f"statement starts with {word!r}")
+        following = items[index + 1][0] if index + 1 < len(items) else ""
+        if following == ":":
+            end = index + 2
+            while end < len(items) and items[end][0] != ";":
+                if items[end][0] in "{}(":
+                    fail(index, f"attribute {word} has no ;")
+                end += 1
+            if end == len(items):
+                fail(index, f"attribute {word} has no ;")
+            group.attributes[word] = " ".join(item[1].strip('"') for item in items[index + 2:end])
+            index = end + 1
+        elif following == "(":
+            end = index + 2
+            while end < len(items) and items[end][0] != ")":
+                end += 1
+            if end == len(items):
+                fail(index, f"{word}( has no )")
+            arguments = items[index + 2:end]
+            after = items[end + 1][0] if end + 1 < len(items) else ""
+            if after == "{":
+                name = " ".join(item[1].strip('"') for item in arguments)
+                child = Group(word, name, group)
+                group.children.append(child)
+                group = child
+                index = end + 2
+            else:
+                if word == "values":
+                    group.tables[word] = [item for item in arguments if item[0] == "string"]
+                index = end + 1 if after != ";" else end + 2
+        else:
+            fail(index, f"statement {word} not understood")
+    if group is not root:
+        raise CannotRun(f"{path}: group {group.where()} is not closed")
+    return root
+
+
+def numbers(item, where):
+    try:
+        return [float(field) for field in item[1].strip('"').split(",")]
+    except ValueError:
+        raise CannotRun(f"{where}: values {item[1][:40]} are not numbers") from None
+
+
+def shown(value):
+    text = f"{value:.5f}".rstrip("0").rstrip(".")
+    return "0" if text in ("", "-0") else text
+
+
+def read_top_clock(sdc):
+    """Period and setup uncertainty of the core clock in the top's SDC."""
+    clock = {}
+    for path in sdc_files(sdc):
+        for number_, line in enumerate(path.read_text().splitlines(), 1):
+            code = line.split("#", 1)[0]
+            if re.match(r"\s*create_clock\b", code):
+                match = PERIOD.match(code)
+                if not match:
+                    raise CannotRun(f"{path}:{number_}: clock not understood: {line.strip()}")
+                clock[("period", match.group(1))] = float(match.group(2))
+            elif re.match(r"\s*set_clock_uncertainty\s+-setup\b", code):
+                match = UNCERTAINTY.fullmatch(code)
+                if not match:
+                    raise CannotRun(f"{path}:{number_}: uncertainty not understood: {line.strip()}")
+                clock[("setup", match.group(3))] = float(match.group(2))
+    for key in ("period", "setup"):
+        if (key, CORE_CLOCK) not in clock:
+            raise CannotRun(f"{sdc} gives {CORE_CLOCK} no {key}")
+    return clock[("period", CORE_CLOCK)], clock[("setup", CORE_CLOCK)]
+
+
+def read_input_budgets(sdc):
+    """Max input delays of the partition's SDC, one entry per port pattern, and its input false paths."""
+    budgets, false_paths = [], []
+    for path in sdc_files(sdc):
+        for number_, line in enumerate(path.read_text().splitlines(), 1):
+            code = line.split("#", 1)[0]
+            where = f"{path}:{number_}"
+            if re.match(r"\s*set_(input|output)_delay\b", code):
+                match = DELAY.fullmatch(code)
+                if not match:
+                    raise CannotRun(f"{where}: port delay not understood: {line.strip()}")
+                if match.group(1) == "input" and match.group(2) == "max":
+                    for pattern in match.group(4).strip("{}").split():
+                        budgets.append((pattern, port_regex(pattern), float(match.group(3)), where))
+            elif re.match(r"\s*set_false_path\b", code):
+                match = FALSE_PATH.fullmatch(code)
+                if not match:
+                    raise CannotRun(f"{where}: false path not understood: {line.strip()}")
+                if match.group(1) == "from":
+                    false_paths.extend(port_regex(pattern) for pattern in match.group(2).strip("{}").split())
+    if not budgets:
+        raise CannotRun(f"{sdc} budgets no input")
+    return budgets, false_paths
+
+
+def read_insertion(path, corner):
+    """Mean clock insertion of the partition's flip-flops, as the clock insertion session wrote it."""
+    path = Path(path)
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    fields = lines[0].split("\t") if len(lines) == 1 else []
+    if len(fields) != 7 or fields[0] != "insertion":
+        raise CannotRun(f"{path}: insertion line not understood")
+    if fields[1] != CORE_CLOCK or fields[2] != corner:
+        raise CannotRun(f"{path} gives {fields[1]} at {fields[2]}, not {CORE_CLOCK} at {corner}")
+    try:
+        mean, count = float(fields[3]), int(fields[4])
+    except ValueError:
+        raise CannotRun(f"{path}: insertion line not understood") from None
+    if count <= 0 or not 0.0 < mean < 10.0:
+        raise CannotRun(f"{path}: mean {mean} ns over {count} flip-flops is not an insertion delay")
+    return mean, count
+
+
+def cell_pins(library, path):
+    """The one cell of a timing view and its pins as {name: (group, direction, is_clock)}."""
+    libraries = [group for group in library.children if group.kind == "library"]
+    if len(libraries) != 1:
+        raise CannotRun(f"{path} holds {len(libraries)} libraries, not one")
+    cells = [group for group in libraries[0].children if group.kind == "cell"]
+    if len(cells) != 1:
+        raise CannotRun(f"{path} holds {len(cells)} cells, not one")
+    pins = {}
+    for group in cells[0].children:
+        members = [group] if group.kind == "pin" else []
+        if group.kind == "bus":
+            if any(child.kind == "timing" for child in group.children):
+                raise CannotRun(f"{path}: {group.where()} has timing arcs of its own")
+            members = [child for child in group.children if child.kind == "pin"]
+        for pin in members:
+            direction = pin.attributes.get("direction", group.attributes.get("direction"))
+            if direction is None:
+                raise CannotRun(f"{path}: {pin.where()} has no direction")
+            pins[pin.name] = (pin, direction, pin.attributes.get("clock") == "true")
+    return libraries[0], cells[0], pins
+
+
+def setup_arcs(pin, clock_pin, path):
+    """Setup and recovery arcs of an input pin. Every other arc must be of a kind that is kept as it is."""
+    arcs = []
+    for timing in (child for child in pin.children if child.kind == "timing"):
+        kind = timing.attributes.get("timing_type", "combinational")
+        if kind in SETUP_TYPES:
+            if timing.attributes.get("related_pin") != clock_pin:
+                raise CannotRun(f"{path}: {timing.where()} {kind} is related to "
+                                f"{timing.attributes.get('related_pin')}, not {clock_pin}")
+            tables = [child for child in timing.children if child.kind in CONSTRAINT_TABLES]
+            others = [child.kind for child in timing.children if child.kind not in CONSTRAINT_TABLES]
+            if not tables or others:
+                raise CannotRun(f"{path}: {timing.where()} {kind} has tables {[t.kind for t in tables] + others}")
+            for table in tables:
+                if not table.tables.get("values"):
+                    raise CannotRun(f"{path}: {table.where()} has no values")
+            arcs.append((timing, tables))
+        elif kind not in KEPT_TYPES:
+            raise CannotRun(f"{path}: {timing.where()} has the arc type {kind}, which the budgets do not cover")
+    return arcs
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("liberty", type=Path, help="the partition's timing view of the slow corner")
+    parser.add_argument("--insertion", required=True, type=Path, help="mean clock insertion of the partition")
+    parser.add_argument("--partition-sdc", default="constraints/mask_eval.func.sdc")
+    parser.add_argument("--top-sdc", default="constraints/l0tp_top.func.sdc")
+    parser.add_argument("--corner", default="ss_100C_1v60")
+    parser.add_argument("-o", "--output", required=True, type=Path)
+    args = parser.parse_args()
+
+    try:
+        if not args.liberty.is_file():
+            raise CannotRun(f"{args.liberty} is missing")
+        text = args.liberty.read_text()
+        library, cell, pins = cell_pins(parse_liberty(text, args.liberty), args.liberty)
+        if not library.name.endswith(f"_{args.corner}"):
+            raise CannotRun(f"{args.liberty}: library {library.name} is not of the corner {args.corner}")
+        clocks = [name for name, (_, _, is_clock) in pins.items() if is_clock]
+        if clocks != [CORE_CLOCK]:
+            raise CannotRun(f"{args.liberty}: clock pins {clocks}, not {CORE_CLOCK} alone")
+        print(f"budget_view: read {args.liberty}, library {library.name}, cell {cell.name}, {len(pins)} pins",
+              flush=True)
+
+        period, uncertainty = read_top_clock(args.top_sdc)
+        budgets, false_paths = read_input_budgets(args.partition_sdc)
+        insertion, flops = read_insertion(args.insertion, args.corner)
+        print(f"budget_view: period {period} ns and setup uncertainty {uncertainty} ns from {args.top_sdc}, "
+              f"{len(budgets)} input budgets from {args.partition_sdc}")
+        print(f"budget_view: mean clock insertion {insertion:.4f} ns over {flops} flip-flops from {args.insertion}")
+
+        # Every port that the SDC budgets must be a pin of the view
+        inputs = {name: pin for name, (pin, direction, is_clock) in pins.items()
+                  if direction == "input" and not is_clock}
+        for pattern, regex, value, where in budgets:
+            if not any(regex.match(name) for name in inputs):
+                raise CannotRun(f"{where} budgets {pattern}, which {args.liberty} lacks as an input pin")
+
+        # Raise the setup of each budgeted input
+        edits = []
+        targets = {}
+        rows = {}
+        notes = {}
+        for name, pin in sorted(inputs.items()):
+            matches = [(pattern, value) for pattern, regex, value, _ in budgets if regex.match(name)]
+            if not matches:
+                notes.setdefault("no budget in the SDC", []).append(name)
+                continue
+            if any(regex.match(name) for regex in false_paths):
+                notes.setdefault("false path in the SDC", []).append(name)
+                continue
+            pattern, budget = matches[-1]
+            arcs = setup_arcs(pin, CORE_CLOCK, args.liberty)
+            row = rows.setdefault(pattern, {"budget": budget, "pins": 0, "timed": 0, "raised": 0, "entries": 0,
+                                            "largest": 0.0, "lowest": None})
+            row["pins"] += 1
+            if not arcs:
+                notes.setdefault("no setup arc", []).append(name)
+                continue
+            row["timed"] += 1
+            setup = period - uncertainty - budget - insertion
+            row["setup"] = setup
+            targets[name] = setup
+            raised = 0
+            for timing, tables in arcs:
+                for table in tables:
+                    for item in table.tables["values"]:
+                        values = numbers(item, f"{args.liberty}: {table.where()}")
+                        lowest = min(values)
+                        row["lowest"] = lowest if row["lowest"] is None else min(row["lowest"], lowest)
+                        if lowest >= setup:
+                            continue
+                        raised += sum(value < setup for value in values)
+                        row["largest"] = max(row["largest"], setup - lowest)
+                        fields = [shown(setup) if value < setup else field
+                                  for value, field in zip(values, item[1].strip('"').split(","))]
+                        edits.append((item[2], item[3], '"' + ",".join(fields) + '"'))
+            row["raised"] += bool(raised)
+            row["entries"] += raised
+
+        print(f"  {'ports':18} {'budget':>6} {'setup':>7} {'pins':>5} {'timed':>5} {'raised':>6} {'entries':>7} "
+              f"{'lowest':>8} {'largest raise':>13}")
+        for pattern, row in rows.items():
+            setup = f"{row['setup']:7.3f}" if "setup" in row else f"{'-':>7}"
+            lowest = f"{row['lowest']:8.3f}" if row["lowest"] is not None else f"{'-':>8}"
+            print(f"  {pattern:18} {row['budget']:6.2f} {setup} {row['pins']:5d} {row['timed']:5d} {row['raised']:6d} "
+                  f"{row['entries']:7d} {lowest} {row['largest']:13.3f}", flush=True)
+        for note, names in sorted(notes.items()):
+            groups = sorted({re.sub(r"\[\d+\]$", "[*]", name) for name in names})
+            print(f"  note: left as they are, {note}: {len(names)} pins ({', '.join(groups)})")
+        if not edits:
+            print("  note: every setup time already leaves the top its budget, so the copy equals the real view")
+
+        # Write the copy
+        pieces = []
+        position = 0
+        for start, end, replacement in sorted(edits):
+            pieces.append(text[position:start])
+            pieces.append(replacement)
+            position = end
+        pieces.append(text[position:])
+        budgeted = "".join(pieces)
+        first, rest = budgeted.split("\n", 1)
+        budgeted = (f"{first}\n/* Setup of the budgeted inputs raised to the partition's port budgets, "
+                    f"for the top's repairs only. */\n{rest}")
+
+        # Read the copy back and check its pins and setup times
+        _, _, written = cell_pins(parse_liberty(budgeted, args.output), args.output)
+        if sorted(written) != sorted(pins):
+            raise CannotRun(f"{args.output}: the pins differ from those of {args.liberty}")
+        for name, setup in targets.items():
+            for timing, tables in setup_arcs(written[name][0], CORE_CLOCK, args.output):
+                for table in tables:
+                    for item in table.tables["values"]:
+                        if min(numbers(item, f"{args.output}: {table.where()}")) < round(setup, 5) - 1e-9:
+                            raise CannotRun(f"{args.output}: {table.where()} is still under its budgeted setup")
+        args.output.parent.mkdir(parents=True, exist_ok=True)
+        args.output.write_text(budgeted)
+        print(f"budget_view: wrote {args.output}, {len(edits)} tables raised")
+    except CannotRun as error:
+        print(f"budget_view: FAIL {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
