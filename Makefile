@@ -156,11 +156,17 @@ mask_eval-signoff: $(BUILD)/mask_eval/synth/mask_eval.v $(BUILD)/mask_eval/final
 # database, timed with the slow views' extraction and constraints.
 MASK_EVAL_INSERTION := $(BUILD)/mask_eval/budget/clock_insertion_$(SLOW_CORNER).tsv
 
+# Keep the ring inputs at their real setup times
+# The ring runs from partition to partition, where a raised clock-to-output
+# delay at the driver and a raised setup time at the receiver would both count
+# against one path. The driver's output budget is the one raised.
+BUDGET_KEEP := ring_in_*
+
 $(BUILD)/mask_eval/budget.stamp: $(mask_eval_VIEWS) FORCE
 	@$(STAMP) $@ $(BUILD)/mask_eval/$(mask_eval_VIEWS_FROM).odb $(MASK_EVAL_LIB) \
 	  $(BUILD)/mask_eval/views/mask_eval_$(SLOW_CORNER).spef flow/mask_eval/clock_insertion.tcl flow/common/platform.tcl \
 	  tools/pnr_hooks.tcl scripts/budget_view.py scripts/port_budgets.py scripts/clock_tree.py scripts/flat_figures.py \
-	  $(mask_eval_SDC) $(l0tp_top_SDC) --text "$(pnr_version)"
+	  $(mask_eval_SDC) $(l0tp_top_SDC) --text "$(pnr_version) keep $(BUDGET_KEEP)"
 
 $(MASK_EVAL_INSERTION) $(MASK_EVAL_BUDGETED_LIB) &: $(BUILD)/mask_eval/budget.stamp
 	@mkdir -p $(BUILD)/mask_eval/budget $(BUILD)/mask_eval/logs
@@ -169,6 +175,7 @@ $(MASK_EVAL_INSERTION) $(MASK_EVAL_BUDGETED_LIB) &: $(BUILD)/mask_eval/budget.st
 	$(call place_and_route,flow/mask_eval/clock_insertion.tcl,$(BUILD)/mask_eval/logs/clock_insertion.log)
 	@grep '^clock_insertion: ' $(BUILD)/mask_eval/logs/clock_insertion.log
 	$(PYTHON) scripts/budget_view.py $(MASK_EVAL_LIB) --insertion $(MASK_EVAL_INSERTION) --corner $(SLOW_CORNER) \
+	  $(foreach ports,$(BUDGET_KEEP),--keep '$(ports)') \
 	  --partition-sdc constraints/mask_eval.func.sdc --top-sdc constraints/l0tp_top.func.sdc -o $(MASK_EVAL_BUDGETED_LIB)
 
 mask_eval-budget-view: $(MASK_EVAL_BUDGETED_LIB)

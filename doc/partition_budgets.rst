@@ -181,12 +181,20 @@ The partition's own timing view gives each input the setup time that the partiti
 far less than the share that the budget leaves it. Timed with that view, the top's repairs stop once the whole path from the
 top's register to the partition's register meets, so the top spends the partition's unused share. The top's stages that repair
 setup (placement, clock tree and routing) therefore read a copy of the slow view in which the setup time of every budgeted input
-is raised to ``S = T - u - D - I``. T is the core period (9.62 ns) and u the setup uncertainty (0.3 ns) of the top's functional
-SDC, D is the input's budget, and I is the mean clock insertion from the partition's clock pin to its flip-flops at the slow
-corner. The top's required time at the pin is then its clock arrival at the pin plus I plus D, which is the budget counted from
-the mean clock arrival at the partition's flip-flops. A table entry that is already larger than S stays as it is, so the copy
-is never more optimistic than the real view. Hold arcs, outputs and the library and cell names are those of the real view. The
-top's final stage, the hand-off, sign-off and every check read the real views.
+is raised to ``S = T - u - D - I``, and the clock-to-output delay of every budgeted output to ``C = T - u - D + I``. T is the
+core period (9.62 ns) and u the setup uncertainty (0.3 ns) of the top's functional SDC, D is the port's budget, and I is the
+mean clock insertion from the partition's clock pin to its flip-flops at the slow corner. The top's required time at the pin is then its clock arrival at the pin plus I plus D, which is the budget counted from
+the mean clock arrival at the partition's flip-flops. In the same way an output leaves the partition no earlier than the mean
+clock arrival plus ``T - u - D``, so that the top's logic behind it must fit in D. A table entry that is already larger stays
+as it is, so the copy is never more optimistic than the real view. Hold arcs, output transitions and the library and cell
+names are those of the real view. The top's final stage, the hand-off, sign-off and every check read the real views.
+
+The ring runs from one partition's ``ring_out`` pins to the next partition's ``ring_in`` pins. On such a path a raised
+clock-to-output delay and a raised setup time would both count, and together they ask for more than the period (a first route
+with both raised missed by 1.57 ns at ``u_mask_eval_1/ring_in_data[6]``). The ``ring_in`` pins therefore keep their real setup
+times (``BUDGET_KEEP`` in the Makefile, ``--keep`` of the script), and the driving partition's output budget is the one
+raised. The ``ring_in`` pins of the first partition, which the top's ring interface drives, are then held by the real view
+alone, and they meet their budgets with room (*Top level: repairs against the partition's budgeted view*).
 
 I is measured on the partition's final database (``flow/mask_eval/clock_insertion.tcl``), timed as the views are, with the
 functional constraints without port drivers and the slow views' extraction. Each flip-flop counts with the midpoint of its
@@ -214,17 +222,35 @@ the budgets do not cover.
      - 2.3
      - 5.329
      - 3.169
-   * - ``ring_in_data``
-     - 3.8
-     - 3.829
-     - -0.878
-   * - ``ring_in_valid``, ``ring_in_last``
-     - 3.0
-     - 4.629
-     - 2.268, -0.926
 
 Every table entry of these pins was below S, so each was raised. ``scan_in`` has a false path in the functional SDC and keeps
 its arcs, and ``scan_en`` and the 16 unconnected ``cand_data`` bits have no setup arc.
+
+.. list-table:: Clock-to-output delays of the budgeted view, slow corner
+   :header-rows: 1
+
+   * - Ports
+     - Budget D (ns)
+     - C (ns)
+     - Lowest entry of the real view (ns)
+   * - ``mask_hit``
+     - 3.5
+     - 7.511
+     - 2.590
+   * - ``mask_valid``
+     - 5.6
+     - 5.411
+     - 2.518
+   * - ``ring_out_data``
+     - 4.9
+     - 6.111
+     - 2.707
+   * - ``ring_out_valid``, ``ring_out_last``
+     - 6.1
+     - 4.911
+     - 2.591, 2.496
+
+``scan_out`` has a false path in the functional SDC and keeps its arcs.
 
 Note that the copy is a little stricter than the budget in two ways. I is taken with no slew at the clock pin, while the top's
 tree gives the pin some slew, which makes the partition's flip-flops a few tens of picoseconds later. The top's setup check also

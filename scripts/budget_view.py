@@ -16,6 +16,8 @@ KEPT_TYPES = {"hold_rising", "removal_rising", "combinational", "combinational_r
               "rising_edge", "falling_edge", "min_pulse_width", "minimum_period", "min_clock_tree_path",
               "max_clock_tree_path"}
 CONSTRAINT_TABLES = {"rise_constraint", "fall_constraint"}
+DELAY_TABLES = {"cell_rise", "cell_fall"}
+TRANSITION_TABLES = {"rise_transition", "fall_transition"}
 
 
 class Group:
@@ -146,8 +148,8 @@ def read_top_clock(sdc):
     return clock[("period", CORE_CLOCK)], clock[("setup", CORE_CLOCK)]
 
 
-def read_input_budgets(sdc):
-    """Max input delays of the partition's SDC, one entry per port pattern, and its input false paths."""
+def read_budgets(sdc, direction):
+    """Max port delays of one direction in the partition's SDC, one entry per port pattern, and its false paths."""
     budgets, false_paths = [], []
     for path in sdc_files(sdc):
         for number_, line in enumerate(path.read_text().splitlines(), 1):
@@ -157,17 +159,17 @@ def read_input_budgets(sdc):
                 match = DELAY.fullmatch(code)
                 if not match:
                     raise CannotRun(f"{where}: port delay not understood: {line.strip()}")
-                if match.group(1) == "input" and match.group(2) == "max":
+                if match.group(1) == direction and match.group(2) == "max":
                     for pattern in match.group(4).strip("{}").split():
                         budgets.append((pattern, port_regex(pattern), float(match.group(3)), where))
             elif re.match(r"\s*set_false_path\b", code):
                 match = FALSE_PATH.fullmatch(code)
                 if not match:
                     raise CannotRun(f"{where}: false path not understood: {line.strip()}")
-                if match.group(1) == "from":
+                if (match.group(1) == "from") == (direction == "input"):
                     false_paths.extend(port_regex(pattern) for pattern in match.group(2).strip("{}").split())
     if not budgets:
-        raise CannotRun(f"{sdc} budgets no input")
+        raise CannotRun(f"{sdc} budgets no {direction}")
     return budgets, false_paths
 
 
@@ -236,6 +238,25 @@ def setup_arcs(pin, clock_pin, path):
     return arcs
 
 
+def output_arcs(pin, clock_pin, path):
+    """Clock-to-output arcs of an output pin, with their delay tables."""
+    arcs = []
+    for timing in (child for child in pin.children if child.kind == "timing"):
+        kind = timing.attributes.get("timing_type", "combinational")
+        if kind == "rising_edge" and timing.attributes.get("related_pin") == clock_pin:
+            tables = [child for child in timing.children if child.kind in DELAY_TABLES]
+            others = [child.kind for child in timing.children if child.kind not in DELAY_TABLES | TRANSITION_TABLES]
+            if not tables or others:
+                raise CannotRun(f"{path}: {timing.where()} {kind} has tables {[t.kind for t in tables] + others}")
+            for table in tables:
+                if not table.tables.get("values"):
+                    raise CannotRun(f"{path}: {table.where()} has no values")
+            arcs.append((timing, tables))
+        elif kind not in KEPT_TYPES:
+            raise CannotRun(f"{path}: {timing.where()} has the arc type {kind}, which the budgets do not cover")
+    return arcs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("liberty", type=Path, help="the partition's timing view of the slow corner")
@@ -243,8 +264,11 @@ def main():
     parser.add_argument("--partition-sdc", default="constraints/mask_eval.func.sdc")
     parser.add_argument("--top-sdc", default="constraints/l0tp_top.func.sdc")
     parser.add_argument("--corner", default="ss_100C_1v60")
+    parser.add_argument("--keep", action="append", default=[], metavar="PORTS",
+                        help="SDC port pattern whose arcs stay as they are (repeatable)")
     parser.add_argument("-o", "--output", required=True, type=Path)
     args = parser.parse_args()
+    kept = [port_regex(pattern) for pattern in args.keep]
 
     try:
         if not args.liberty.is_file():
@@ -259,74 +283,89 @@ def main():
         print(f"budget_view: read {args.liberty}, library {library.name}, cell {cell.name}, {len(pins)} pins",
               flush=True)
 
+        for pattern, regex in zip(args.keep, kept):
+            if not any(regex.match(name) for name in pins):
+                raise CannotRun(f"--keep {pattern} matches no pin of {args.liberty}")
+
         period, uncertainty = read_top_clock(args.top_sdc)
-        budgets, false_paths = read_input_budgets(args.partition_sdc)
         insertion, flops = read_insertion(args.insertion, args.corner)
-        print(f"budget_view: period {period} ns and setup uncertainty {uncertainty} ns from {args.top_sdc}, "
-              f"{len(budgets)} input budgets from {args.partition_sdc}")
+        print(f"budget_view: period {period} ns and setup uncertainty {uncertainty} ns from {args.top_sdc}")
         print(f"budget_view: mean clock insertion {insertion:.4f} ns over {flops} flip-flops from {args.insertion}")
 
-        # Every port that the SDC budgets must be a pin of the view
-        inputs = {name: pin for name, (pin, direction, is_clock) in pins.items()
-                  if direction == "input" and not is_clock}
-        for pattern, regex, value, where in budgets:
-            if not any(regex.match(name) for name in inputs):
-                raise CannotRun(f"{where} budgets {pattern}, which {args.liberty} lacks as an input pin")
-
-        # Raise the setup of each budgeted input
+        # An input's setup time leaves the top its budget before the pin, and
+        # an output's clock-to-output delay leaves it its budget after the pin,
+        # both counted from the mean clock arrival at the flip-flops
+        sides = {
+            "input": (setup_arcs, lambda budget: period - uncertainty - budget - insertion, "setup"),
+            "output": (output_arcs, lambda budget: period - uncertainty - budget + insertion, "clock to output"),
+        }
         edits = []
         targets = {}
-        rows = {}
-        notes = {}
-        for name, pin in sorted(inputs.items()):
-            matches = [(pattern, value) for pattern, regex, value, _ in budgets if regex.match(name)]
-            if not matches:
-                notes.setdefault("no budget in the SDC", []).append(name)
-                continue
-            if any(regex.match(name) for regex in false_paths):
-                notes.setdefault("false path in the SDC", []).append(name)
-                continue
-            pattern, budget = matches[-1]
-            arcs = setup_arcs(pin, CORE_CLOCK, args.liberty)
-            row = rows.setdefault(pattern, {"budget": budget, "pins": 0, "timed": 0, "raised": 0, "entries": 0,
-                                            "largest": 0.0, "lowest": None})
-            row["pins"] += 1
-            if not arcs:
-                notes.setdefault("no setup arc", []).append(name)
-                continue
-            row["timed"] += 1
-            setup = period - uncertainty - budget - insertion
-            row["setup"] = setup
-            targets[name] = setup
-            raised = 0
-            for timing, tables in arcs:
-                for table in tables:
-                    for item in table.tables["values"]:
-                        values = numbers(item, f"{args.liberty}: {table.where()}")
-                        lowest = min(values)
-                        row["lowest"] = lowest if row["lowest"] is None else min(row["lowest"], lowest)
-                        if lowest >= setup:
-                            continue
-                        raised += sum(value < setup for value in values)
-                        row["largest"] = max(row["largest"], setup - lowest)
-                        fields = [shown(setup) if value < setup else field
-                                  for value, field in zip(values, item[1].strip('"').split(","))]
-                        edits.append((item[2], item[3], '"' + ",".join(fields) + '"'))
-            row["raised"] += bool(raised)
-            row["entries"] += raised
+        for side, (arcs_of, target_of, what) in sides.items():
+            budgets, false_paths = read_budgets(args.partition_sdc, side)
+            print(f"budget_view: {len(budgets)} {side} budgets from {args.partition_sdc}, raising {what}")
 
-        print(f"  {'ports':18} {'budget':>6} {'setup':>7} {'pins':>5} {'timed':>5} {'raised':>6} {'entries':>7} "
-              f"{'lowest':>8} {'largest raise':>13}")
-        for pattern, row in rows.items():
-            setup = f"{row['setup']:7.3f}" if "setup" in row else f"{'-':>7}"
-            lowest = f"{row['lowest']:8.3f}" if row["lowest"] is not None else f"{'-':>8}"
-            print(f"  {pattern:18} {row['budget']:6.2f} {setup} {row['pins']:5d} {row['timed']:5d} {row['raised']:6d} "
-                  f"{row['entries']:7d} {lowest} {row['largest']:13.3f}", flush=True)
-        for note, names in sorted(notes.items()):
-            groups = sorted({re.sub(r"\[\d+\]$", "[*]", name) for name in names})
-            print(f"  note: left as they are, {note}: {len(names)} pins ({', '.join(groups)})")
+            # Every port that the SDC budgets must be a pin of the view
+            ports = {name: pin for name, (pin, direction, is_clock) in pins.items()
+                     if direction == side and not is_clock}
+            for pattern, regex, value, where in budgets:
+                if not any(regex.match(name) for name in ports):
+                    raise CannotRun(f"{where} budgets {pattern}, which {args.liberty} lacks as an {side} pin")
+
+            rows = {}
+            notes = {}
+            for name, pin in sorted(ports.items()):
+                matches = [(pattern, value) for pattern, regex, value, _ in budgets if regex.match(name)]
+                if not matches:
+                    notes.setdefault("no budget in the SDC", []).append(name)
+                    continue
+                if any(regex.match(name) for regex in false_paths):
+                    notes.setdefault("false path in the SDC", []).append(name)
+                    continue
+                if any(regex.match(name) for regex in kept):
+                    notes.setdefault("kept by --keep", []).append(name)
+                    continue
+                pattern, budget = matches[-1]
+                arcs = arcs_of(pin, CORE_CLOCK, args.liberty)
+                row = rows.setdefault(pattern, {"budget": budget, "pins": 0, "timed": 0, "raised": 0, "entries": 0,
+                                                "largest": 0.0, "lowest": None})
+                row["pins"] += 1
+                if not arcs:
+                    notes.setdefault(f"no {what} arc", []).append(name)
+                    continue
+                row["timed"] += 1
+                target = target_of(budget)
+                row["target"] = target
+                targets[(side, name)] = target
+                raised = 0
+                for timing, tables in arcs:
+                    for table in tables:
+                        for item in table.tables["values"]:
+                            values = numbers(item, f"{args.liberty}: {table.where()}")
+                            lowest = min(values)
+                            row["lowest"] = lowest if row["lowest"] is None else min(row["lowest"], lowest)
+                            if lowest >= target:
+                                continue
+                            raised += sum(value < target for value in values)
+                            row["largest"] = max(row["largest"], target - lowest)
+                            fields = [shown(target) if value < target else field
+                                      for value, field in zip(values, item[1].strip('"').split(","))]
+                            edits.append((item[2], item[3], '"' + ",".join(fields) + '"'))
+                row["raised"] += bool(raised)
+                row["entries"] += raised
+
+            print(f"  {'ports':18} {'budget':>6} {'target':>7} {'pins':>5} {'timed':>5} {'raised':>6} {'entries':>7} "
+                  f"{'lowest':>8} {'largest raise':>13}")
+            for pattern, row in rows.items():
+                target = f"{row['target']:7.3f}" if "target" in row else f"{'-':>7}"
+                lowest = f"{row['lowest']:8.3f}" if row["lowest"] is not None else f"{'-':>8}"
+                print(f"  {pattern:18} {row['budget']:6.2f} {target} {row['pins']:5d} {row['timed']:5d} "
+                      f"{row['raised']:6d} {row['entries']:7d} {lowest} {row['largest']:13.3f}", flush=True)
+            for note, names in sorted(notes.items()):
+                groups = sorted({re.sub(r"\[\d+\]$", "[*]", name) for name in names})
+                print(f"  note: left as they are, {note}: {len(names)} pins ({', '.join(groups)})")
         if not edits:
-            print("  note: every setup time already leaves the top its budget, so the copy equals the real view")
+            print("  note: every arc already leaves the top its budget, so the copy equals the real view")
 
         # Write the copy
         pieces = []
@@ -338,19 +377,19 @@ def main():
         pieces.append(text[position:])
         budgeted = "".join(pieces)
         first, rest = budgeted.split("\n", 1)
-        budgeted = (f"{first}\n/* Setup of the budgeted inputs raised to the partition's port budgets, "
-                    f"for the top's repairs only. */\n{rest}")
+        budgeted = (f"{first}\n/* Setup of the budgeted inputs and clock-to-output delay of the budgeted outputs raised "
+                    f"to the partition's port budgets, for the top's repairs only. */\n{rest}")
 
-        # Read the copy back and check its pins and setup times
+        # Read the copy back and check its pins and raised arcs
         _, _, written = cell_pins(parse_liberty(budgeted, args.output), args.output)
         if sorted(written) != sorted(pins):
             raise CannotRun(f"{args.output}: the pins differ from those of {args.liberty}")
-        for name, setup in targets.items():
-            for timing, tables in setup_arcs(written[name][0], CORE_CLOCK, args.output):
+        for (side, name), target in targets.items():
+            for timing, tables in sides[side][0](written[name][0], CORE_CLOCK, args.output):
                 for table in tables:
                     for item in table.tables["values"]:
-                        if min(numbers(item, f"{args.output}: {table.where()}")) < round(setup, 5) - 1e-9:
-                            raise CannotRun(f"{args.output}: {table.where()} is still under its budgeted setup")
+                        if min(numbers(item, f"{args.output}: {table.where()}")) < round(target, 5) - 1e-9:
+                            raise CannotRun(f"{args.output}: {table.where()} is still under its budgeted value")
         args.output.parent.mkdir(parents=True, exist_ok=True)
         args.output.write_text(budgeted)
         print(f"budget_view: wrote {args.output}, {len(edits)} tables raised")

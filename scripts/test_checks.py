@@ -300,7 +300,8 @@ def test_budget_view_raises_setup_to_the_budget(tmp_path):
     assert 'values("4.32");' in written
     # cand_data[0]: 9.62 - 0.3 - 5.5 - 1.5 = 2.32
     assert 'values("2.32");' in written
-    assert 'values("0.5");' in written and 'values("2.5");' in written
+    # mask_valid, an output: 9.62 - 0.3 - 5.6 + 1.5 = 5.22 in place of 2.5
+    assert 'values("0.5");' in written and 'values("5.22");' in written and 'values("2.5");' not in written
     assert "library (part_ss_100C_1v60)" in written and 'cell ("part")' in written
     assert "no setup arc: 2 pins (cand_data[*], rst_n)" in text
 
@@ -310,6 +311,19 @@ def test_budget_view_fails_a_pin_that_the_liberty_lacks(tmp_path):
     code, text = run("budget_view.py", *inputs)
     assert code == 1 and "budgets ring_in_valid, which" in text and "lacks as an input pin" in text, text
     assert not (tmp_path / "out" / "part_ss_100C_1v60.lib").exists()
+
+
+def test_budget_view_keeps_the_ports_that_it_is_told(tmp_path):
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path), "--keep", "mask_valid")
+    assert code == 0, text
+    written = (tmp_path / "out" / "part_ss_100C_1v60.lib").read_text()
+    assert 'values("2.5");' in written and 'values("5.22");' not in written
+    assert "kept by --keep: 1 pins (mask_valid)" in text
+
+
+def test_budget_view_fails_a_kept_pattern_that_matches_nothing(tmp_path):
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path), "--keep", "ring_in_*")
+    assert code == 1 and "--keep ring_in_* matches no pin" in text, text
 
 
 def test_budget_view_fails_an_unread_table(tmp_path):
