@@ -289,3 +289,12 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 0
      - 53,985 cells, 60.0%
+   * - Top again with the outputs' clock-to-output delays raised too, ring inputs kept (``l0tp_top_budgeted_view.rst``)
+     - l0tp_top
+     - GDS, whole sign-off with ``--record``, PASS (30 passed); every project check passes, port budgets included
+     - +0.353
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 53,344 cells, 60.1%

@@ -141,10 +141,68 @@ clock-to-output delay, and the hold repair spent the share that the partition le
 ``u_mask_eval_3`` also moved from 5.566 to 5.759 ns of mean clock arrival, which counts against an output. The same treatment
 of the outputs' late delay arcs in the budgeted view is the next step.
 
+Outputs
+-------
+
+The budgeted view then also raised the clock-to-output delay of every budgeted output to ``9.62 - 0.3 - D + 1.691`` ns
+(``ring_out_valid`` and ``ring_out_last`` 4.911 ns, ``ring_out_data`` 6.111, ``mask_valid`` 5.411, ``mask_hit`` 7.511). The first
+route with both the ring's outputs and its inputs raised missed by 1.57 ns on the budgeted view at
+``u_mask_eval_1/ring_in_data[6]``, and the final stage read -0.628 ns on the real views at ``u_frame_ctrl.order_q[0]``, a
+path of the top alone that the repair had left while it worked on the ring::
+
+  0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.909 |     -196.8 |    448 | u_mask_eval_1/ring_in_data[6]
+
+The ring runs from partition to partition, so a raised clock-to-output delay and a raised setup time both count on one path
+and together ask for more than the period. The ``ring_in`` pins now keep their real setup times (``BUDGET_KEEP`` in the
+Makefile), and the driving partition's output budget is the one raised. The next run (``make l0tp_top-gds``, 3 min 37 s)
+ended the route at +0.249 ns on the budgeted view and the final stage at +0.394 ns on the real views.
+
+A whole sign-off run with ``--record`` (23 min 7 s) renewed the top's rows of ``runs/signoff.csv``::
+
+  SIGNOFF PASS l0tp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``make checks`` then passed every check on its extraction, the port budgets included::
+
+  ring_out_valid         output    6.1   4.643    0.0   1.193  u_mask_eval_3   PASS
+  cand_data              input     5.5   5.288    0.0   0.400  u_mask_eval_0   PASS
+  port budgets: PASS
+
+.. list-table:: Top sign-off and checks, inputs alone against inputs and outputs
+   :header-rows: 1
+
+   * - Figure
+     - Inputs budgeted
+     - Inputs and outputs budgeted
+   * - Setup slack, ss, functional (sign-off)
+     - +0.653 ns
+     - +0.353 ns
+   * - Hold slack, ff (sign-off)
+     - +0.111 ns
+     - +0.100 ns
+   * - Placed cells, cell area
+     - 53,985, 550,958 um2
+     - 53,344, 555,226 um2
+   * - Clock-pin slew, typical corner
+     - 137 ps
+     - 139 ps
+   * - Flat setup and hold (``make check-flat-timing``)
+     - +0.655 ns, +0.111 ns
+     - +0.350 ns, +0.099 ns
+   * - Latest insertion and skew (``make check-clock-tree``)
+     - 6.194 ns, 0.431 ns
+     - 6.642 ns, 0.365 ns
+   * - Worst port use against its budget (``make check-port-budgets``)
+     - ``ring_out_valid`` 6.152 of 6.1 ns, fail
+     - ``cand_data`` 5.288 of 5.5 ns, pass
+   * - Static IR drop of the top (``make check-ir-split``)
+     - 0.274%
+     - 0.274%
+
+The floorplan, layer, four-state, scan shift, equivalence and unit checks passed on the same layouts, and ``make handoff``
+wrote its 23 files in 23 s.
+
 Not checked
 -----------
 
-On the new layout ``make l0tp_top-check-floorplan``, ``check-layers``, ``check-equiv-l0tp_top``,
-``check-scan-shift-l0tp_top`` and ``check-ir-split`` pass (top drop 0.274%, sum 0.290%). The fast-corner view stays the real one
-in every stage. The four-state run reads the RTL alone and was not run again. The hand-off views, the ECO's top GDS and the ECO's
-flat checks read the top's final layout and were not built again.
+The fast-corner view stays the real one in every stage, and the budgeted view carries no hold change. The ECO's top GDS and
+the ECO's flat checks read the top's final layout and were not built again, since the ECO partition does not route.
