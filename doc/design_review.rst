@@ -183,9 +183,9 @@ and clock-tree checks, as the README gives them.
      - serious
      - The port buffers now stand at their pins (largest pin load 0.216 to 0.014 pF), and every budget is the top's measured use
        in the worst of the four places plus 0.6 ns (*Partition port budgets*). The top's setup repairs read a budgeted view of
-       the partition, whose input setup times leave the top exactly its budgets.
+       the partition, whose input setup times and output delays leave the top exactly its budgets.
      - ``make check-port-budgets`` on the sign-off extraction, both modes and corners
-     - open: every input holds, ``ring_out_valid`` 6.15 ns against 6.1 ns, see ``signoff/pending``
+     - closed: every port group holds in all four places (``make check-port-budgets``, commit 435202e)
    * - R3-4
      - The top places 52,766 cells against 30,931 after synthesis, and no record says what the layout stages added.
      - minor
