@@ -298,3 +298,12 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 0
      - 53,344 cells, 60.1%
+   * - ``make signoff`` from a fresh clone of 435202e (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - frozen design: both levels PASS, every check passes; ECO: stopped at detailed routing (5,979)
+     - +0.350 (flat)
+     - 0
+     - +0.099 (flat)
+     - 
+     - 
+     - 

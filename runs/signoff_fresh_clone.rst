@@ -1,10 +1,10 @@
 Sign-off from a fresh clone
 ===========================
 
-``make SIGNOFF_JOBS=6 signoff`` was run once from a fresh clone of commit e1fab26, with ``build/`` a link to an empty folder,
-on a machine with 15 cores and no other sign-off run. It built both levels of the frozen design from synthesis to GDS, ran a
-whole sign-off of the frozen partition and the frozen top, tried the ECO, and then ran every project check. It ended with exit
-code 2 after 42 minutes and 13 seconds, and ``build/signoff/verdicts.txt`` read:
+``make signoff`` was run once from a fresh clone of commit 435202e, with ``build/`` a link to an empty folder, on a machine with
+15 cores and no other sign-off run. It built both levels of the frozen design from synthesis to GDS, ran a whole sign-off of
+the frozen partition and the frozen top, tried the ECO, and then ran every project check. It ended with exit code 2 after 48
+minutes and 3 seconds, and ``build/signoff/verdicts.txt`` read:
 
 ::
 
@@ -16,12 +16,14 @@ code 2 after 42 minutes and 13 seconds, and ``build/signoff/verdicts.txt`` read:
   l0tp_top-check-floorplan: pass
   check-flat-timing: pass
   check-clock-tree: pass
-  check-port-budgets: FAIL
+  check-port-budgets: pass
   check-layers: pass
   check-ir-split: pass
   check-xprop: pass
   check-scan-shift: pass
   check-equiv: pass
+  unit: pass
+  eco-unit: pass
   eco-views: FAIL
   eco-changes: FAIL
   eco-check-equiv: FAIL
@@ -31,21 +33,28 @@ code 2 after 42 minutes and 13 seconds, and ``build/signoff/verdicts.txt`` read:
 Frozen design
 -------------
 
-Both levels reach ``SIGNOFF PASS``, the partition with 28 checks and the top with 30, and sign-off's record check found every
-main figure within 2% of ``runs/signoff.csv``, so the fresh build gives the layouts that the recorded runs judged. The project's
-checks give the same figures as on the working build: flat setup +0.387 ns and hold +0.107 ns, latest clock arrival 6.22 ns and
-skew 0.482 ns through both levels. The partition budgets fail as ``signoff/pending`` lists (``cand_data`` of ``u_mask_eval_0``
-at 7.10 ns against 5.5 ns).
+Both levels reach ``SIGNOFF PASS``, the partition with 29 checks and the top with 31, where sign-off's record check found every
+main figure within 2% of ``runs/signoff.csv``, so the fresh build gives the layouts that the recorded runs judged::
+
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every project check passes with the figures of the working build: flat setup +0.350 ns and hold +0.099 ns, latest clock
+arrival 6.642 ns and skew 0.365 ns through both levels, and every partition port within its budget in all four places::
+
+  cand_data              input     5.5   5.288    0.0   0.400  u_mask_eval_0   PASS
+  ring_out_valid         output    6.1   4.643    0.0   1.193  u_mask_eval_3   PASS
 
 ECO
 ---
 
-The ECO stage stopped at its detailed routes (``eco: detailed routing left violations``), as in *Partition: the upper
-multiplicity cut as an ECO*. Its two sign-off runs and its checks could not run, and each of them ran the failing stage again,
-which is most of the time after the frozen design's checks.
+The ECO stage stopped at its detailed routes with 5,979 violations, as in *Partition: the upper multiplicity cut as an ECO*.
+Its two sign-off runs and the checks that read its layout could not run, and each of them ran the failing stage again. The
+partition's unit testbench on the patched copy passed.
 
-What it shows
--------------
+Earlier run
+-----------
 
-``make signoff`` rebuilds and judges the frozen design from committed files alone, with the same figures, and it fails, as it
-must, on the open items: the partition budgets and the ECO.
+The same command from a fresh clone of commit e1fab26 (42 minutes 13 seconds) gave the same verdicts on the frozen design
+but one: the partition budgets failed there (``cand_data`` of ``u_mask_eval_0`` at 7.10 ns against 5.5 ns), before the top's
+repairs read the partition's budgeted view.
