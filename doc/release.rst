@@ -1,10 +1,16 @@
 Release 1.0
 ===========
 
-Release 1.0 of Kajaani-L0TP is commit 96be47b: the frozen design at ``MASKS_PER_PART`` = 4 with the upper multiplicity cut as an
-ECO on its partition. Its sign-off figures come from the layouts of commit e4358b8, which ``make`` builds unchanged from
-96be47b. It is not a signed-off release: the project's check of the partition budgets fails on the frozen design, and the
-items below stay open. ``signoff run --release`` was not run, since it passes only where nothing is open.
+Release 1.0 of Kajaani-L0TP is commit 0dece60: the frozen design at ``MASKS_PER_PART`` = 4, with the upper multiplicity cut
+as an ECO on its partition. Its layouts are those that ``make`` builds from commit 435202e, and nothing that the layouts are built from
+changed after it. The frozen design is signed off: both levels reach ``SIGNOFF PASS`` and every project check passes, from a
+fresh clone as well. The ECO is not: its detailed routes do not close on the frozen partition, so the block with the ECO is not
+a signed-off release. ``signoff run --release`` passed on the frozen design's two configurations::
+
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+It was not run on the ECO's two configurations, which have no routed layout to judge.
 
 What it holds
 -------------
@@ -20,9 +26,11 @@ What it holds
 Frozen design
 -------------
 
-Both levels reach ``SIGNOFF PASS`` on the layouts that ``make`` builds from commit e4358b8: the partition with 28 checks passed
-(setup +0.696 ns, hold +0.118 ns) and the top with 30 (setup +0.387 ns, hold +0.107 ns). The project's checks on the same layouts
-pass, except the partition budgets:
+Both levels reach ``SIGNOFF PASS`` on the layouts that ``make`` builds from commit 435202e: the partition with 29 checks passed
+(setup +0.696 ns, hold +0.118 ns) and the top with 31 (setup +0.353 ns, hold +0.100 ns), in ``make signoff`` from a fresh
+clone (*Sign-off from a fresh clone*). The partition's layout is the one frozen at commit e4358b8. The top's placement, clock
+tree and routing time the partitions against a budgeted copy of their slow view (*Partition port budgets*), so that the top
+keeps to its share of every port budget.
 
 .. list-table::
    :header-rows: 1
@@ -30,29 +38,21 @@ pass, except the partition budgets:
    * - Check
      - Result
    * - Flat timing across both levels, extracted, slow and fast corners, both modes
-     - pass: setup +0.387 ns, hold +0.107 ns
+     - pass: setup +0.350 ns, hold +0.099 ns
    * - Clock insertion and skew through both levels
-     - pass: latest arrival 6.22 ns (limit 7.0), skew 0.482 ns (limit 0.7)
+     - pass: latest arrival 6.64 ns (limit 7.0), skew 0.365 ns (limit 0.7)
    * - Partition budgets in all four places
-     - fail: ``cand_data`` of ``u_mask_eval_0`` 7.10 ns against 5.5 ns, ``cand_start`` 4.11 against 3.5, ``rst_n`` 2.49
-       against 2.3, at the slow corner
+     - pass: ``cand_data`` 5.29 ns against 5.5 ns is the closest
    * - Signal layers, IR split, four-state run, scan shift through all five chains, equivalence of both levels, floorplan and
-       scan targets
+       scan targets, unit testbenches
      - pass
-
-The cause of the budget miss is that the top's flow times each partition by its real timing views, not by the budgets, so its
-repairs on the candidate trunk stop once the whole path meets and spend the share that the partition leaves unused. The whole
-paths meet with 0.387 ns to spare. ``signoff/pending`` lists the attempts. A flow-only ``set_max_delay`` on the partition
-inputs in the top's repairs was tried and dropped, because the timing view's setup time at each pin comes off that limit. The
-next step is a budgeted timing view of the partition for the top's repairs, whose input setup times leave the top exactly its
-budgets.
 
 ECO
 ---
 
 The upper multiplicity cut adds ``MAX_MULT`` at m x 64 + 17 of every mask and the cut against each detector's registered sum
 (*Kajaani-L0TP interface*). On the patched copy of the sources the bench passes at both levels (15 of 15 and 16 of 16 items),
-with the new ``maxmult`` case. The ECO stage reads the frozen partition, adds the new logic as a gate-level patch by register
+with the new ``maxmult`` case, and the partition's unit testbench passes on it (``make eco-unit``). The ECO stage reads the frozen partition, adds the new logic as a gate-level patch by register
 names, and keeps every frozen cell where it was.
 
 On an earlier frozen partition (commit cec6d1c) the stage closed: it changed 5.87% of the partition's cells (782 cells and 75
@@ -72,16 +72,14 @@ Open items
    * - Item
      - Figure
      - Cause
-   * - Partition budgets in the top's context (frozen design)
-     - ``cand_data`` 7.10 ns against 5.5 ns on ``u_mask_eval_0``
-     - the top's repairs see the partition's timing views, not its budgets
    * - The ECO's detailed routes on the release's frozen partition
-     - 5,979 router violations at best (commit 5763eea, fifteen attempts)
+     - 5,979 router violations at best (commit 5763eea; the attempts and diagnostic runs are in its run record)
      - the frozen routes fill met3 from x = 360 to 620 um in every row, and the new registers find room for cells only
-       there
-   * - ``make signoff`` from a fresh clone
-     - see *Sign-off from a fresh clone*
-     - 
+       there; the 128 flip-flops alone leave 1,513 violations
+   * - The ECO's two sign-off runs, its flat checks, its change count, its abstract compare and its equivalence proof on the
+       release's partition
+     - not run
+     - they read the routed ECO layout
    * - Hand-off views of the ECO
      - not built
      - ``make handoff`` was run on the frozen design's layouts only

@@ -307,3 +307,12 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 
      - 
      - 
+   * - ``signoff run --release`` on both frozen levels (``signoff_fresh_clone.rst``)
+     - both
+     - PASS, 29 and 31 passed
+     - +0.696 / +0.353
+     - 0
+     - +0.118 / +0.100
+     - 
+     - 0
+     - 

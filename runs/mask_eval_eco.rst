@@ -111,6 +111,10 @@ a valid ECO:
    * - Flip-flops and clock branches alone
      - 1,513
 
+A fifth run placed each flip-flop on the nearest row span, within 80 um of its sums, that held no register, clock cell or
+fixed cell, and let the legalizer move the frozen logic cells under it (479 cells). The moved cells' nets spread the
+congestion over the whole partition, and the first route left 54,698 violations, so frozen cells were not moved again.
+
 Even the 128 flip-flops alone, with their write data, scan and clock, leave 1,513 violations where they stand, and a full
 reroute does no better than the incremental one, so the limit is the room for wires, not the routing method.
 

@@ -52,6 +52,17 @@ The ECO stage stopped at its detailed routes with 5,979 violations, as in *Parti
 Its two sign-off runs and the checks that read its layout could not run, and each of them ran the failing stage again. The
 partition's unit testbench on the patched copy passed.
 
+Release runs
+------------
+
+On the same layouts, ``signoff run --release`` then ran once on each level of the frozen design, the partition first (8 min 2 s
+and 23 min), with ``signoff/pending`` empty::
+
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+It was not run on ``mask_eval_eco`` and ``l0tp_top_eco``, which have no routed layout.
+
 Earlier run
 -----------
 
