@@ -56,7 +56,7 @@ Release runs
 ------------
 
 On the same layouts, ``signoff run --release`` then ran once on each level of the frozen design, the partition first (8 min 2 s
-and 23 min), with ``signoff/pending`` empty::
+and 25 min 23 s), with ``signoff/pending`` empty::
 
   SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
   SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
