@@ -463,6 +463,22 @@ foreach inst $new_cells {
   if {$inst ni $first && $inst ni $compare_cells} { place_near $inst [anchor_of $inst] }
 }
 
+# Count the new cells in the rooms that the frozen layout kept for them
+# The fill taken out above released the rooms; the output stations stand
+# along their edges, so the compares and registers of each detector take
+# its room first.
+source flow/mask_eval/plan.tcl
+set in_rooms 0
+set rooms [plan_recorded_rooms]
+foreach inst $new_cells {
+  lassign [dict get $places $inst] x y
+  dict for {d room} $rooms {
+    lassign $room x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { incr in_rooms; break }
+  }
+}
+puts "eco: $in_rooms of [llength $new_cells] new cells placed in the [dict size $rooms] rooms kept for the ECO"
+
 proc pin_point {iterm} {
   set inst [$iterm getInst]
   if {[dict exists $::places $inst]} { return [dict get $::places $inst] }

@@ -93,8 +93,38 @@ foreach buffer $port_buffers {
 }
 puts "place: [llength $port_buffers] port buffers placed at their pins"
 
+# Find where the output stations want to stand
+# The first global placement is the final one's start: it finds each
+# detector's place for its room (flow/mask_eval/plan.tcl).
+source flow/mask_eval/plan.tcl
+global_placement -timing_driven -density uniform -keep_resize_below_overflow 0
+set rooms [plan_rooms]
+
+# Hold the rooms and fix the output stations round them
+# The cells of the first placement go back to the placer, but for the
+# port buffers, which stay at their pins.
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus NONE
+  }
+}
+set blockages 0
+set stations {}
+dict for {d room} $rooms {
+  incr blockages [plan_hold $room]
+  set part [plan_stations $d]
+  plan_ring $part $room
+  lappend stations {*}$part
+}
+plan_record_rooms $rooms
+puts "place: [llength $stations] output stations fixed round [dict size $rooms] rooms held by $blockages blockages"
+dict for {d room} $rooms {
+  puts [format "place: room of detector %d at (%.2f %.2f) (%.2f %.2f) um" $d {*}[lmap v $room { expr {$v / 1000.0} }]]
+}
+
 # Place for timing
 global_placement -timing_driven -density uniform -keep_resize_below_overflow 0
+foreach inst $stations { $inst setPlacementStatus PLACED }
 
 # Stitch the scan chain by location
 # The flip-flops are taken in vertical bands from west to east, down the

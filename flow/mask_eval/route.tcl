@@ -101,6 +101,12 @@ if {[file size $build/reports/route_drc_repair.rpt] > 0} { error "route: detaile
 # is lifted first, or the fill cells in the padded sites fail the placement
 # check.
 set_placement_padding -masters $padded_cells -left 0 -right 0
+# The rooms held for the ECO take fill and decap like any gap: the ECO stage
+# finds them in the database's eco_rooms property and takes them out.
+set block [ord::get_db_block]
+set rooms [llength [$block getBlockages]]
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+puts "route: $rooms rooms for the ECO released to the fill"
 filler_placement [concat $decap_cells $filler_cells]
 add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
 add_global_connection -net $power_net -pin_pattern {^VPB$}
