@@ -127,7 +127,7 @@ $(eval $(call stage_rules,mask_eval,power_grid,power_grid,$(BUILD)/mask_eval/flo
 $(eval $(call stage_rules,mask_eval,scan,scan,$(BUILD)/mask_eval/power_grid.odb))
 $(eval $(call stage_rules,mask_eval,place,place,$(BUILD)/mask_eval/scan.odb,$(mask_eval_SDC) flow/mask_eval/plan.tcl))
 $(eval $(call stage_rules,mask_eval,cts,cts,$(BUILD)/mask_eval/place.odb,$(mask_eval_SDC)))
-$(eval $(call stage_rules,mask_eval,route,route,$(BUILD)/mask_eval/cts.odb,$(mask_eval_SDC)))
+$(eval $(call stage_rules,mask_eval,route,route,$(BUILD)/mask_eval/cts.odb,$(mask_eval_SDC) flow/mask_eval/fill.tcl))
 $(eval $(call stage_rules,mask_eval,final,final,$(BUILD)/mask_eval/route.odb))
 
 # Partition GDS: the final layout with the kit's cell layouts, and the

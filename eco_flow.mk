@@ -25,7 +25,7 @@ eco-mask_eval-synth: $(ECO_BUILD)/synth/mask_eval.v
 
 # ECO layout stage on the frozen layout
 $(ECO_BUILD)/eco.stamp: $(BUILD)/mask_eval/final.odb FORCE
-	@$(STAMP) $@ $(BUILD)/mask_eval/final.odb flow/mask_eval/eco.tcl flow/mask_eval/settings.tcl flow/mask_eval/plan.tcl \
+	@$(STAMP) $@ $(BUILD)/mask_eval/final.odb flow/mask_eval/eco.tcl flow/mask_eval/settings.tcl flow/mask_eval/plan.tcl flow/mask_eval/fill.tcl \
 	  flow/common/platform.tcl $(mask_eval_SDC) --text "$(pnr_version)"
 
 $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.def $(ECO_BUILD)/eco.v &: $(ECO_BUILD)/eco.stamp

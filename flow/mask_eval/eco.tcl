@@ -930,7 +930,8 @@ for {set round 1} {$round <= 3} {incr round} {
 route_in_detail $build/reports/eco_drc_repair.rpt
 
 # Fill the gaps in the rows
-filler_placement [concat $decap_cells $filler_cells]
+source flow/mask_eval/fill.tcl
+fill_rows
 add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
 add_global_connection -net $power_net -pin_pattern {^VPB$}
 add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground

@@ -107,7 +107,8 @@ set block [ord::get_db_block]
 set rooms [llength [$block getBlockages]]
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 puts "route: $rooms rooms for the ECO released to the fill"
-filler_placement [concat $decap_cells $filler_cells]
+source flow/mask_eval/fill.tcl
+fill_rows
 add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
 add_global_connection -net $power_net -pin_pattern {^VPB$}
 add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
