@@ -107,7 +107,7 @@ endef
 define check_rules
 $(1)-picture: $(BUILD)/$(1)/$$($(1)_LAST).def
 	@mkdir -p runs $(BUILD)/$(1)/logs
-	PICTURE_DEF=$$< PICTURE_LEFS="$$($(1)_MACRO_LEFS)" PICTURE_OUT=runs/$(1)_$$($(1)_LAST).png \
+	PICTURE_DEF=$$< PICTURE_LEFS="$$($(1)_MACRO_LEFS)" PICTURE_OUT=runs/$(1)_$$($(1)_LAST).png PICTURE_WIRES=$$($(1)_PICTURE_WIRES) \
 	$$(call picture,flow/common/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
 
 $(1)-check-floorplan: $(BUILD)/$(1)/$$(or $$($(1)_PLACED),$$($(1)_LAST)).def
@@ -118,6 +118,25 @@ $(1)-early: $(BUILD)/$(1)/$$($(1)_LAST).def
 
 .PHONY: $(1)-picture $(1)-check-floorplan $(1)-early
 endef
+
+# The partition's picture shows its signal wires
+mask_eval_PICTURE_WIRES := 1
+
+# Routed wire of the partition per layer against its tracks, with the net
+# groups of met3, and the picture of its register groups and rooms
+ROUTE_USAGE_AIM := 0.85
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+mask_eval-route-usage: $(BUILD)/mask_eval/final.def
+	@mkdir -p runs
+	$(PYTHON) scripts/route_usage.py $< --lef $(TECH_LEF) --aim $(ROUTE_USAGE_AIM) --net-groups met3 0 705 \
+	  --png runs/mask_eval_route_usage.png
+
+mask_eval-groups-picture: $(BUILD)/mask_eval/place.def
+	@mkdir -p runs
+	$(PYTHON) scripts/group_picture.py $< --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --png runs/mask_eval_groups.png
+
+.PHONY: mask_eval-route-usage mask_eval-groups-picture
 
 $(foreach level,mask_eval l0tp_top,$(eval $(call synth_rules,$(level))))
 $(foreach level,mask_eval l0tp_top,$(eval $(call check_rules,$(level))))

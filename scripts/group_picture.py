@@ -4,10 +4,11 @@
 Each register of a group of the placement plan is drawn in the group's
 colour: a hue per detector (0 red to 7 magenta), lighter for the input
 strip, darker per mask (0 lightest to 3 darkest); the station's registers in
-black, the other registers in grey and every other cell in pale grey. With
---boxes, the plan's boxes (a TSV of kind, mask, detector and box in um, as
-the place stage writes it) are outlined. It writes a PNG of its own making,
-without a layout viewer, and prints the count of each group.
+black, the other registers in grey and every other cell in pale grey. The
+DEF's placement blockages (the rooms kept for the ECO, in the databases from
+placement to the route stage's fill) are drawn in pale yellow with a black
+edge. It writes a PNG of its own making, without a layout viewer, and prints
+the count of each group.
 
 A DEF without COMPONENTS or placed cells stops it with an error.
 """
@@ -57,13 +58,16 @@ def main(argv=None):
     ap.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the cells' sizes")
     ap.add_argument("--png", required=True)
     ap.add_argument("--scale", type=float, default=2.0, help="pixels per um (2)")
-    ap.add_argument("--boxes", help="TSV of the plan's boxes: kind, mask, detector, x0, y0, x1, y1 in um")
     args = ap.parse_args(argv)
     sizes = {}
-    for lef in args.lef:
-        for m in re.finditer(r"MACRO (\S+)\s.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(lef).read_text(), re.S):
-            sizes[m.group(1)] = (float(m.group(2)), float(m.group(3)))
-    text = Path(args.def_file).read_text()
+    try:
+        for lef in args.lef:
+            for m in re.finditer(r"MACRO (\S+)\s.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(lef).read_text(), re.S):
+                sizes[m.group(1)] = (float(m.group(2)), float(m.group(3)))
+        text = Path(args.def_file).read_text()
+    except OSError as err:
+        print(f"group_picture: FAIL: {err}")
+        return 1
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     comps = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
@@ -102,13 +106,17 @@ def main(argv=None):
     if placed == 0:
         print("group_picture: FAIL: no placed cells")
         return 1
-    if args.boxes:
-        for line in Path(args.boxes).read_text().splitlines()[1:]:
-            x0, y0, x1, y1 = (float(v) for v in line.split("\t")[3:7])
-            for x in (x0, x1):
-                fill(x, y0, x, y1, (0, 0, 0))
-            for y in (y0, y1):
-                fill(x0, y, x1, y, (0, 0, 0))
+    blockages = re.search(r"^BLOCKAGES \d+ ;\n(.*?)^END BLOCKAGES", text, re.M | re.S)
+    rooms = 0
+    for m in re.finditer(r"PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                         blockages.group(1) if blockages else ""):
+        x0, y0, x1, y1 = (int(v) / dbu for v in m.groups())
+        fill(x0, y0, x1, y1, (255, 245, 170))
+        for x in (x0, x1):
+            fill(x, y0, x, y1, (0, 0, 0))
+        for y in (y0, y1):
+            fill(x0, y, x1, y, (0, 0, 0))
+        rooms += 1
     raw = b"".join(b"\x00" + bytes(row) for row in img)
 
     def chunk(kind, data):
@@ -118,7 +126,7 @@ def main(argv=None):
     png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", w_px, h_px, 8, 2, 0, 0, 0))
     png += chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
     Path(args.png).write_bytes(png)
-    print(f"group_picture: {placed} cells, registers by group: " +
+    print(f"group_picture: {placed} cells, {rooms} placement blockages, registers by group: " +
           ", ".join(f"{k} {v}" for k, v in sorted(counts.items())))
     print(f"group_picture: wrote {args.png}")
     return 0

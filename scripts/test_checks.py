@@ -498,7 +498,7 @@ def test_handoff_fails_an_sdc_that_does_not_stand_alone(tmp_path, line, fault):
 
 @pytest.mark.parametrize("script", ["flat_timing.py", "clock_tree.py", "port_budgets.py", "ir_split.py",
                                     "check_layers.py", "scan_chains.py", "cell_kinds.py", "handoff.py",
-                                    "budget_view.py"])
+                                    "budget_view.py", "route_usage.py", "group_picture.py"])
 def test_scripts_fail_without_inputs(tmp_path, script):
     arguments = {"flat_timing.py": [tmp_path / "none"], "clock_tree.py": [tmp_path / "none"],
                  "port_budgets.py": [tmp_path / "none"],
@@ -507,7 +507,9 @@ def test_scripts_fail_without_inputs(tmp_path, script):
                  "scan_chains.py": ["--netlist", tmp_path / "a.v", "--top", "a"],
                  "cell_kinds.py": ["--netlist", tmp_path / "a.v", tmp_path / "1_floorplan.cells.tsv"],
                  "handoff.py": ["sdc", tmp_path / "a.sdc"],
-                 "budget_view.py": [tmp_path / "a.lib", "--insertion", tmp_path / "a.tsv", "-o", tmp_path / "b.lib"]}[script]
+                 "budget_view.py": [tmp_path / "a.lib", "--insertion", tmp_path / "a.tsv", "-o", tmp_path / "b.lib"],
+                 "route_usage.py": [tmp_path / "a.def", "--lef", tmp_path / "a.lef"],
+                 "group_picture.py": [tmp_path / "a.def", "--lef", tmp_path / "a.lef", "--png", tmp_path / "a.png"]}[script]
     code, text = run(script, *arguments)
     assert code == 1, text
 
@@ -592,3 +594,135 @@ def test_cell_kinds_fails_a_missing_net_table(tmp_path):
     (tmp_path / "tables" / "4_place.nets.tsv").unlink()
     code, text = run("cell_kinds.py", "--netlist", netlist, *tables)
     assert code == 1 and "4_place.nets.tsv is missing" in text, text
+
+
+# Routed wire per bin against its tracks
+USAGE_LEF = """LAYER met1
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+END met1
+LAYER met2
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+END met2
+"""
+
+
+def write_usage_def(path, wires, routes=True, extra=""):
+    """A 40 x 40 um die, tracks every 1 um on met1 (Y) and met2 (X), and one net per wire."""
+    nets = []
+    for index, (layer, x1, y1, x2, y2) in enumerate(wires):
+        route = f"\n  + ROUTED {layer} ( {x1} {y1} ) ( {x2} {y2} )" if routes else ""
+        nets.append(f"- n{index} ( u{index} A ) ( u{index} Y ){route} ;")
+    path.write_text("\n".join([
+        "VERSION 5.8 ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 40000 40000 ) ;",
+        "TRACKS X 500 DO 40 STEP 1000 LAYER met1 ;", "TRACKS Y 500 DO 40 STEP 1000 LAYER met1 ;",
+        "TRACKS X 500 DO 40 STEP 1000 LAYER met2 ;", "TRACKS Y 500 DO 40 STEP 1000 LAYER met2 ;",
+        "COMPONENTS 1 ;", "- u0 sky130_fd_sc_hd__inv_1 + PLACED ( 1000 1000 ) N ;", "END COMPONENTS",
+        "SPECIALNETS 1 ;", "- VDD + ROUTED met1 480 ( 0 30500 ) ( 40000 30500 ) ;", "END SPECIALNETS",
+        f"NETS {len(nets)} ;", *nets, extra, "END NETS", "END DESIGN"]) + "\n")
+    return path
+
+
+def usage(tmp_path, wires, *args, layers=("met1", "met2"), **kwargs):
+    (tmp_path / "tech.lef").write_text(USAGE_LEF)
+    def_file = write_usage_def(tmp_path / "routed.def", wires, **kwargs)
+    return run("route_usage.py", def_file, "--lef", tmp_path / "tech.lef", "--layers", *layers,
+               "--bin", 20, *args)
+
+
+def test_route_usage_passes_a_light_layer(tmp_path):
+    # five of the bin's twenty tracks, full length: 25%
+    wires = [("met2", 500 + 1000 * i, 0, 500 + 1000 * i, 20000) for i in range(5)]
+    code, out = usage(tmp_path, wires, "--check", "met2", layers=["met2"])
+    assert code == 0, out
+    assert "met2: worst bin 25.0% at x 0-20 y 0-20 um" in out
+
+
+def test_route_usage_fails_a_bin_over_the_aim(tmp_path):
+    wires = [("met2", 500 + 1000 * i, 0, 500 + 1000 * i, 20000) for i in range(18)]
+    code, out = usage(tmp_path, wires, "--check", "met2", layers=["met2"])
+    assert code == 1
+    assert "met2 90.0% above the aim of 85%" in out
+
+
+def test_route_usage_takes_the_supply_off_the_tracks(tmp_path):
+    # the strap at y 30.5 takes 1.48 of the twenty met1 tracks of the bins above y 20
+    wires = [("met1", 0, 20500 + 1000 * i, 20000, 20500 + 1000 * i) for i in range(17)]
+    code, out = usage(tmp_path, wires, "--check", "met1", layers=["met1"])
+    assert code == 1, out
+    assert "met1: worst bin 91.8% at x 0-20 y 20-40 um" in out
+
+
+def test_route_usage_counts_wrong_way_wire_apart(tmp_path):
+    wires = [("met1", 500, 0, 500, 20000)] + [("met2", 500, 0, 500, 20000)]
+    code, out = usage(tmp_path, wires)
+    assert code == 0, out
+    assert "met1: worst bin 0.0%" in out and "met2: worst bin 5.0%" in out
+
+
+def test_route_usage_fails_an_unrouted_layer(tmp_path):
+    code, out = usage(tmp_path, [("met2", 500, 0, 500, 20000)], routes=False)
+    assert code == 1
+    assert "FAIL: " in out and "no routed wire on met1" in out
+
+
+def test_route_usage_fails_an_unread_route(tmp_path):
+    code, out = usage(tmp_path, [("met2", 500, 0, 500, 20000)],
+                      extra="- bad ( u0 A ) + ROUTED met1 ( 500 500 ) ( 900 500 ) odd words here ;")
+    assert code == 1
+    assert "cannot read the route of bad" in out
+
+
+def test_route_usage_fails_a_layer_without_direction(tmp_path):
+    (tmp_path / "tech.lef").write_text(USAGE_LEF.replace("  DIRECTION VERTICAL ;\n", ""))
+    def_file = write_usage_def(tmp_path / "routed.def", [("met2", 500, 0, 500, 20000)])
+    code, out = run("route_usage.py", def_file, "--lef", tmp_path / "tech.lef", "--layers", "met2")
+    assert code == 1
+    assert "no direction for met2" in out
+
+
+def test_route_usage_groups_nets_through_repeaters(tmp_path):
+    (tmp_path / "tech.lef").write_text(USAGE_LEF)
+    def_file = tmp_path / "routed.def"
+    def_file.write_text("\n".join([
+        "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 40000 40000 ) ;",
+        "TRACKS Y 500 DO 40 STEP 1000 LAYER met1 ;",
+        "COMPONENTS 2 ;", "- u_r sky130_fd_sc_hd__dfxtp_1 + PLACED ( 0 0 ) N ;",
+        "- rep1 sky130_fd_sc_hd__buf_2 + PLACED ( 0 0 ) N ;", "END COMPONENTS",
+        "SPECIALNETS 0 ;", "END SPECIALNETS", "NETS 2 ;",
+        "- u_input.neighbor_offset_q\\[3\\] ( u_r Q ) ( rep1 A ) + ROUTED met1 ( 0 500 ) ( 10000 500 ) ;",
+        "- net7 ( rep1 X ) ( u_x B ) + ROUTED met1 ( 10000 500 ) ( 30000 500 ) ;",
+        "END NETS"]) + "\n")
+    code, out = run("route_usage.py", def_file, "--lef", tmp_path / "tech.lef", "--layers", "met1",
+                    "--net-groups", "met1", 0, 40)
+    assert code == 0, out
+    assert "neighbor offset                           1 nets     0.01 mm" in out
+    assert "neighbor offset, through repeaters        1 nets     0.02 mm" in out
+
+
+# Picture of the partition's register groups
+def test_group_picture_draws_the_groups(tmp_path):
+    lef = tmp_path / "cells.lef"
+    lef.write_text("MACRO sky130_fd_sc_hd__sdfxtp_1\n  SIZE 9.66 BY 2.72 ;\nEND sky130_fd_sc_hd__sdfxtp_1\n"
+                   "MACRO sky130_fd_sc_hd__inv_1\n  SIZE 1.38 BY 2.72 ;\nEND sky130_fd_sc_hd__inv_1\n")
+    def_file = tmp_path / "placed.def"
+    def_file.write_text("\n".join([
+        "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 50000 20000 ) ;", "COMPONENTS 3 ;",
+        "- u_regs.g_mask\\[1\\].g_detector\\[5\\].u_ids.value\\[3\\]$_SDFF_PPN_ sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 1000 1000 ) N ;",
+        "- u_input.ids_bin_q\\[40\\]$_DFFE_PP_ sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 20000 1000 ) N ;",
+        "- _123_ sky130_fd_sc_hd__inv_1 + PLACED ( 30000 1000 ) N ;", "END COMPONENTS", "END DESIGN"]) + "\n")
+    code, out = run("group_picture.py", def_file, "--lef", lef, "--png", tmp_path / "groups.png")
+    assert code == 0, out
+    assert "input detector 2 1, tile detector 5 1" in out
+    assert (tmp_path / "groups.png").read_bytes().startswith(b"\x89PNG")
+
+
+def test_group_picture_fails_a_def_without_cells(tmp_path):
+    lef = tmp_path / "cells.lef"
+    lef.write_text("MACRO sky130_fd_sc_hd__inv_1\n  SIZE 1.38 BY 2.72 ;\nEND sky130_fd_sc_hd__inv_1\n")
+    def_file = tmp_path / "placed.def"
+    def_file.write_text("UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 50000 20000 ) ;\nCOMPONENTS 0 ;\nEND COMPONENTS\n")
+    code, out = run("group_picture.py", def_file, "--lef", lef, "--png", tmp_path / "groups.png")
+    assert code == 1
+    assert "FAIL: no placed cells" in out
