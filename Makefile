@@ -605,7 +605,7 @@ checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-sh
 SIGNOFF_LEVELS := mask_eval l0tp_top mask_eval_eco l0tp_top_eco
 SIGNOFF_CHECKS := mask_eval-check-floorplan l0tp_top-check-floorplan check-flat-timing check-clock-tree \
   check-port-budgets check-layers check-ir-split check-xprop check-scan-shift check-equiv unit \
-  eco-unit eco-views eco-changes eco-check-equiv eco-check-scan-shift eco-checks-flat
+  check-abstract-release eco-unit eco-views eco-changes eco-check-equiv eco-check-scan-shift eco-checks-flat
 VERDICTS := $(BUILD)/signoff/verdicts.txt
 signed_off = $(PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
   $(SIGNOFF_OUT)/$(1)/report.json
@@ -631,6 +631,26 @@ signoff:
 	@! grep -qv -e ': SIGNOFF PASS$$' -e ': pass$$' $(VERDICTS)
 
 .PHONY: signoff
+
+# Abstract of the partition against release 1.0's
+# Its outline, pins, pin layers and shapes stay as release 1.0 froze them,
+# since the top's floorplan and the four places of the partition are built
+# on them. Release 1.0's partition is built from its commit in a folder of
+# its own under the build folder.
+RELEASE_1_0 := 0dece60
+RELEASE_1_0_DIR := $(BUILD)/release-1.0
+RELEASE_1_0_LEF := $(RELEASE_1_0_DIR)/src/build/mask_eval/views/mask_eval.lef
+
+$(RELEASE_1_0_LEF):
+	rm -rf $(RELEASE_1_0_DIR) && mkdir -p $(RELEASE_1_0_DIR)/src
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/src
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR)/src mask_eval-views
+
+check-abstract-release: $(RELEASE_1_0_LEF) $(MASK_EVAL_LEF)
+	$(PYTHON) scripts/compare_abstracts.py --frozen $(RELEASE_1_0_LEF) --eco $(MASK_EVAL_LEF) \
+	  --labels "release 1.0's" "present"
+
+.PHONY: check-abstract-release
 
 # Main figures of the whole sign-off runs, for sign-off's record check
 # Run after a layout changes and its runs pass; the file is committed.

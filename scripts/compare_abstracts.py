@@ -69,16 +69,16 @@ def read_abstract(path):
     return macro
 
 
-def compare(frozen, eco):
+def compare(frozen, eco, labels=("frozen", "ECO's")):
     """Differences in outline and pins, as lines of text."""
     faults = []
     for key in ("name", "size", "class", "origin", "foreign"):
         if frozen[key] != eco[key]:
-            faults.append(f"{key}: {frozen[key]} in the frozen abstract, {eco[key]} in the ECO's")
+            faults.append(f"{key}: {frozen[key]} in the {labels[0]} abstract, {eco[key]} in the {labels[1]}")
     for name in sorted(set(frozen["pins"]) - set(eco["pins"])):
-        faults.append(f"pin {name} is missing from the ECO's abstract")
+        faults.append(f"pin {name} is missing from the {labels[1]} abstract")
     for name in sorted(set(eco["pins"]) - set(frozen["pins"])):
-        faults.append(f"pin {name} is new in the ECO's abstract")
+        faults.append(f"pin {name} is new in the {labels[1]} abstract")
     for name in sorted(set(frozen["pins"]) & set(eco["pins"])):
         before = frozen["pins"][name]
         after = eco["pins"][name]
@@ -96,6 +96,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--frozen", required=True, help="LEF abstract of the frozen block")
     parser.add_argument("--eco", required=True, help="LEF abstract of the changed block")
+    parser.add_argument("--labels", nargs=2, default=["frozen", "ECO's"], metavar=("FROZEN", "CHANGED"),
+                        help="how the messages name the two abstracts (frozen, ECO's)")
     args = parser.parse_args()
 
     try:
@@ -109,7 +111,7 @@ def main():
     shapes = sum(len(pin["shapes"]) for pin in frozen["pins"].values())
     print(f"compare_abstracts: {frozen['name']}, size {frozen['size'][0]} by {frozen['size'][1]} um, "
           f"{len(frozen['pins'])} pins with {shapes} port shapes; obstructions and antenna figures are not compared")
-    faults = compare(frozen, eco)
+    faults = compare(frozen, eco, args.labels)
     for fault in faults[:40]:
         print(f"compare_abstracts: {fault}")
     if len(faults) > 40:
