@@ -143,10 +143,18 @@ l0tp_top_eco-signoff: eco-sources $(BUILD)/l0tp_top/synth/l0tp_top.v $(BUILD)/l0
   $(ECO_VIEWS)
 	signoff run signoff/l0tp_top_eco.toml -j $(SIGNOFF_JOBS)
 
+# Hand-off views of the ECO: the partition's from the ECO layout, the top's
+# own views from its frozen layout around the ECO partition, under
+# build/handoff-eco
+eco-handoff: $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.gds $(ECO_VIEWS) $(ECO_TOP)/l0tp_top.gds
+	$(MAKE) --no-print-directory HANDOFF_OUT=$(BUILD)/handoff-eco HANDOFF_PARTITION=$(ECO_BUILD) \
+	  HANDOFF_PARTITION_DB=$(ECO_BUILD)/eco.odb HANDOFF_PARTITION_GDS=$(ECO_BUILD)/eco.gds \
+	  HANDOFF_TOP_GDS=$(ECO_TOP)/l0tp_top.gds handoff
+
 # Flat timing, clock tree, port budgets and IR split with the ECO partition
 eco-checks-flat:
 	$(MAKE) CHECKS=$(BUILD)/checks/eco FLAT_TOP=l0tp_top_eco FLAT_PARTITION=mask_eval_eco \
 	  check-flat-timing check-clock-tree check-port-budgets check-ir-split
 
 .PHONY: eco-mask_eval-synth eco-mask_eval eco-views eco-gds eco-changes eco-check-equiv eco-check-scan-shift \
-  eco-checks-fail eco-l0tp_top-gds mask_eval_eco-signoff l0tp_top_eco-signoff eco-checks-flat
+  eco-checks-fail eco-l0tp_top-gds mask_eval_eco-signoff l0tp_top_eco-signoff eco-handoff eco-checks-flat
