@@ -7,14 +7,16 @@ design = "designs/l0tp_top_eco.json"
 patience = 2
 
 # The top's netlist and layout are the frozen ones, around the ECO partition
+# The ECO's DEF of the top is a copy of the frozen top's, made under the
+# ECO's folder, since the frozen items compare two files.
 [files]
 synth = "build/l0tp_top/synth/l0tp_top.v"
-def = "build/l0tp_top/7_final.def"
+def = "build/eco/l0tp_top/l0tp_top.def"
 gds = "build/eco/l0tp_top/l0tp_top.gds"
 
 # Frozen top
-# The top keeps its placement and routes as frozen; only the partition inside
-# its four places changes.
+# The top keeps its placement and routes as frozen at the new freeze of the
+# partition; only the partition inside its four places changes.
 [frozen]
 start = "build/l0tp_top/7_final.def"
 keep = ["placement"]
