@@ -652,13 +652,6 @@ check-abstract-release: $(RELEASE_1_0_LEF) $(MASK_EVAL_LEF)
 
 .PHONY: check-abstract-release
 
-# Main figures of the whole sign-off runs, for sign-off's record check
-# Run after a layout changes and its runs pass; the file is committed.
-record-figures:
-	$(PYTHON) scripts/record_figures.py $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level)/report.json)
-
-.PHONY: record-figures
-
 # ECO copy of the sources, and the ECO of the partition
 include eco.mk
 include eco_flow.mk

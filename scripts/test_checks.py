@@ -726,27 +726,3 @@ def test_group_picture_fails_a_def_without_cells(tmp_path):
     code, out = run("group_picture.py", def_file, "--lef", lef, "--png", tmp_path / "groups.png")
     assert code == 1
     assert "FAIL: no placed cells" in out
-
-
-# Main figures of sign-off runs into the record
-def test_record_figures_replaces_the_rows_of_a_run(tmp_path):
-    table = tmp_path / "signoff.csv"
-    table.write_text("name,figure,value\nother,power_mw,1\nmask_eval,power_mw,9.5\nmask_eval,setup_slack_ns,0.7\n")
-    report = tmp_path / "report.json"
-    report.write_text(json.dumps({"name": "mask_eval", "verdict": "PASS",
-                                  "figures": {"power_mw": 9.64066, "setup_slack_ns": 0.716489, "vias": 3}}))
-    code, out = run("record_figures.py", report, "--csv", table)
-    assert code == 0, out
-    assert table.read_text() == ("name,figure,value\nmask_eval,power_mw,9.64066\nmask_eval,setup_slack_ns,0.716489\n"
-                                 "other,power_mw,1\n")
-
-
-def test_record_figures_fails_a_report_without_a_figure(tmp_path):
-    table = tmp_path / "signoff.csv"
-    table.write_text("name,figure,value\nmask_eval,power_mw,9.5\nmask_eval,setup_slack_ns,0.7\n")
-    report = tmp_path / "report.json"
-    report.write_text(json.dumps({"name": "mask_eval", "figures": {"power_mw": 9.6}}))
-    code, out = run("record_figures.py", report, "--csv", table)
-    assert code == 1
-    assert "lacks setup_slack_ns" in out
-    assert "0.7" in table.read_text()
