@@ -135,19 +135,11 @@ $(ECO_TOP)/l0tp_top.gds: $(BUILD)/l0tp_top/7_final.def $(ECO_BUILD)/eco.gds flow
 
 eco-l0tp_top-gds: $(ECO_TOP)/l0tp_top.gds
 
-# The top's DEF around the ECO partition
-# The top's own layout stays as frozen, so its DEF is the frozen top's, copied
-# under the ECO's folder, where sign-off's frozen items compare it with the
-# frozen top's.
-$(ECO_TOP)/l0tp_top.def: $(BUILD)/l0tp_top/7_final.def
-	@mkdir -p $(@D)
-	cp $< $@
-
 # Whole sign-off runs of the ECO, the partition before the top
 mask_eval_eco-signoff: eco-sources $(ECO_BUILD)/synth/mask_eval.v $(ECO_BUILD)/eco.def $(ECO_BUILD)/eco.gds $(ECO_VIEWS)
 	signoff run signoff/mask_eval_eco.toml -j $(SIGNOFF_JOBS)
 
-l0tp_top_eco-signoff: eco-sources $(BUILD)/l0tp_top/synth/l0tp_top.v $(ECO_TOP)/l0tp_top.def $(ECO_TOP)/l0tp_top.gds \
+l0tp_top_eco-signoff: eco-sources $(BUILD)/l0tp_top/synth/l0tp_top.v $(BUILD)/l0tp_top/7_final.def $(ECO_TOP)/l0tp_top.gds \
   $(ECO_VIEWS)
 	signoff run signoff/l0tp_top_eco.toml -j $(SIGNOFF_JOBS)
 

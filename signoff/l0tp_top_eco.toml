@@ -7,20 +7,16 @@ design = "designs/l0tp_top_eco.json"
 patience = 2
 
 # The top's netlist and layout are the frozen ones, around the ECO partition
-# The ECO's DEF of the top is a copy of the frozen top's, made under the
-# ECO's folder, since the frozen items compare two files.
+# The top's own layout does not change in the ECO: the files below are those
+# of the frozen top, and only the GDS holds the ECO partition in its four
+# places. There is no [frozen] table, since sign-off's frozen items compare a
+# changed layout with its start and refuse a start that is the final layout
+# itself; the ECO's frozen items are judged on the partition
+# (signoff/mask_eval_eco.toml).
 [files]
 synth = "build/l0tp_top/synth/l0tp_top.v"
-def = "build/eco/l0tp_top/l0tp_top.def"
+def = "build/l0tp_top/7_final.def"
 gds = "build/eco/l0tp_top/l0tp_top.gds"
-
-# Frozen top
-# The top keeps its placement and routes as frozen at the new freeze of the
-# partition; only the partition inside its four places changes.
-[frozen]
-start = "build/l0tp_top/7_final.def"
-keep = ["placement"]
-reason = "the ECO changes the partition alone, and the top's layout stays as signed off"
 
 # Modes
 [[mode]]
