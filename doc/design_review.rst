@@ -4,7 +4,8 @@ Design review
 The plan was worked through with concrete cases before any design work, and each fault below comes with the case that shows it
 (DR-1 to DR-12). A second pass over the plan added six cases (R2-1 to R2-6). Every fix is part of *Kajaani-L0TP specification*
 and *Kajaani-L0TP interface*. A review of the first sign-off at 4 masks added seven findings on the implementation (R3-1 to
-R3-7), each covered by a run in ``runs/``.
+R3-7), each covered by a run in ``runs/``. The partition's placement plan for the upper multiplicity cut (*Top-level
+floorplan*, *Partition placement plan*) was reviewed in the same way, with cases from its layouts (R4-1 to R4-7).
 
 The last column tells whether the run that covers a finding has passed. Testbench runs are named by their test name
 (``+test=``), and all twelve pass in ``signoff run --only bench`` at both levels. A finding whose cover is a layout run takes its state from
@@ -214,3 +215,56 @@ and clock-tree checks, as the README gives them.
      - ``.ci/run`` was run from a fresh clone with an empty home folder, and its time is recorded.
      - *Continuous integration from a fresh clone*
      - passed
+   * - R4-1
+     - Release 1.0's partition was placed by global placement alone. Its output stations gather in the eastern rows by the hit
+       pins, those rows are full, and the ECO's fields stood 100 um away in rows whose met3 was 80 to 100% full: 5,979 router
+       violations at best.
+     - serious
+     - The place stage keeps a room of 6 rows by 174 sites at each detector's output stations, held by placement blockages
+       until the fill, with the stations fixed along its edges during global placement.
+     - *Partition: placement plan and rooms for the ECO*; ``make eco-mask_eval``; ECO sign-off of both levels
+     - passed: the ECO routes with no violation, 503 of its 614 cells in the rooms, ``SIGNOFF PASS`` of both ECO
+       configurations (commit cb58dfe)
+   * - R4-2
+     - A plan by data flow in detector columns, every register fixed in its tile, cuts the read-back and the write data across
+       every column: 34% more wire at placement, and global routing asks 130% of the tracks and stops.
+     - serious
+     - Not used: the placer keeps its own order, and the plan fixes only the rooms and the output stations.
+     - *Partition: placement plan and rooms for the ECO* (detector columns)
+     - recorded
+   * - R4-3
+     - The global placer closes a region to every cell outside it (GPL-9040), so detector blocks as regions must take the
+       read-back, the station and the shared logic as well: 76% more wire and 157% of the tracks asked.
+     - serious
+     - Not used, as R4-2. Regions would also bind the repairs' and the tree's new cells, which join none.
+     - *Partition: placement plan and rooms for the ECO* (detector blocks)
+     - recorded
+   * - R4-4
+     - A room's blockage over the well taps in its rows fails the placement check (DPL-0033).
+     - minor
+     - Each room is held by one blockage per gap between the fixed cells of a row.
+     - ``make mask_eval-place`` (check_placement)
+     - passed
+   * - R4-5
+     - The room is found from a first placement; if a detector's output stations spread over the partition, its room stands by
+       none of them, and the rooms of detectors whose stations lie close together would overlap.
+     - minor
+     - The room is centred on the mean of its 20 stations, which stay fixed round it in the final placement; rooms are stacked
+       10 rows apart in the order of their stations. The stage logs each room, and the ECO counts the new cells in the rooms.
+     - ``make mask_eval-place`` (room log), ``make eco-mask_eval`` (cells in the rooms)
+     - passed: 503 of 614 new cells in the rooms
+   * - R4-6
+     - The fill puts decap cells in the released rooms and beside padded cells; a mirrored ``and2_0`` against a ``decap_3`` or
+       ``decap_4`` breaks npc.2 (three places).
+     - serious
+     - ``flow/mask_eval/fill.tcl`` swaps every decap cell beside a padded cell for fill cells, in the route and ECO stages. The
+       ECO takes every fill cell out before it places, so the rooms are free again.
+     - partition sign-off (drc), both levels
+     - passed (partition drc 3 of 3, commit cb58dfe)
+   * - R4-7
+     - The routed partition was to keep every 20 um bin of met2 and met3 under 85% of its tracks; met3 holds 70 to 90% in
+       almost every bin, from the logic's own wire, and no plan tried lowered it.
+     - minor
+     - None: met3's worst bin went from 94.1% to 93.6% and the bins above 85% from 86 to 46; the ECO routes regardless.
+     - ``make mask_eval-route-usage``
+     - open (met3 above the aim in 46 bins)

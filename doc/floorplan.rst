@@ -340,8 +340,165 @@ gaps again and broke more limits than they mended.
 The final stage writes the database, the DEF and the netlist, extracts the routes in the same way and reports the timing of
 both modes at both corners.
 
+Partition placement plan
+------------------------
+
+The partition (``mask_eval``) has a die of 704.26 x 337.28 um and a core of 693.22 x 326.40 um (120 rows of 1,507 sites,
+226,267 um2), fixed since its first floorplan; its pins and abstract are those of release 1.0. Its placement is planned in
+``flow/mask_eval/plan.tcl``, which ``flow/mask_eval/place.tcl`` sources.
+
+Data flow and areas
+~~~~~~~~~~~~~~~~~~~
+
+The candidate enters on the west pins, detector words 0 to 7 from south to north. Each detector's words of both beats and its
+counts are registered once (the input registers) and fan out to that detector's station in each of the four masks, where
+they meet the mask's registers for the detector; the output stations (the registered multiplicity sum and ID result of each
+mask and detector) feed the hit outputs on the east edge. The ring station on the south edge writes every register and reads
+each back through one 32-bit multiplexer. The table splits the synthesized netlist (11,728 cells, every flip-flop counted at
+its scan twin's size) by the registers whose inputs each cell feeds; a cell that feeds registers of several groups is
+counted as shared.
+
+.. list-table:: Groups of the synthesized partition
+   :header-rows: 1
+   :widths: 46 12 12 14
+
+   * - Group
+     - Registers
+     - Other cells
+     - Area (um2)
+   * - Each mask's registers and stations for a detector (32 groups, one per mask and detector)
+     - 2,272
+     - 5,151
+     - 92,745
+   * - of which the output stations that the upper multiplicity cut reads (``mult_sum_q``, ``ids_pass_q``)
+     - 160
+     - \-
+     - \-
+   * - Input registers of the eight detectors (words of both beats, counts)
+     - 584
+     - 695
+     - 20,532
+   * - Reference time and bin, neighbour offset (shared by all detectors)
+     - 27
+     - 50
+     - 1,059
+   * - Ring station and register read-back
+     - 64
+     - 1,450
+     - 12,399
+   * - Pipeline valids, hit outputs, mask enables
+     - 17
+     - 196
+     - 1,633
+   * - Shared by several groups (write data, enables)
+     - \-
+     - 1,132
+     - 5,614
+   * - Feeding no register's data input (clock gates, ties)
+     - \-
+     - 90
+     - 1,682
+   * - Total
+     - 2,968
+     - 8,764
+     - 135,664
+
+The four masks' registers for one detector (11,593 um2) and its input registers (2,567 um2) are the natural group: the words
+and the register values stay inside it. The read-back and the write data do not: the read-back's first gates merge the same
+bit of detectors 0 and 1, 2 and 3, and so on, of one mask, and the write data reach all 1,856 registers.
+
+Tracks
+~~~~~~
+
+The partition routes on met1 to met4. Per 20 um bin there are 58.8 met1 tracks (0.34 um), 43.5 met2 tracks (0.46 um), and
+32.5 met3 and met4 tracks on the 0.615 um grid on which the router lays them (TRACKS give 0.68 and 0.92 um); the met4 supply
+straps (1.6 um every 27.14 um) take about a tenth of met4. Over the core's height that is 530 met3 tracks and 960 met1
+tracks, of which global routing counts 80% of met3 and 40% of met1 (the layer adjustments of ``settings.tcl``).
+
+Release 1.0's routed partition (``scripts/route_usage.py``, run record *Partition: placement plan and rooms for the ECO*)
+used 309 mm of met1, 255 mm of met2, 268 mm of met3 and 157 mm of met4: met3 was 70 to 90% full in almost every bin, and
+94.1% in the worst, while met2 stayed under 71%. Horizontal wire is what the partition lacks: the die is twice as wide as it
+is tall, the candidate's 257 pins take 52% of the met3 tracks of the west edge, and the write data, the read-back and the
+register values run east and west.
+
+Plans tried
+~~~~~~~~~~~
+
+Three plans were laid out and measured at placement and global route (the run record gives the figures):
+
+- Detector columns: eight columns west to east in detector order, each with the tiles of masks 0 and 1, the input strip and
+  the tiles of masks 2 and 3 from south to north, every register fixed in its tile before global placement. The words then
+  run north and south, but the read-back and the write data cross every column, and each register stands apart from the
+  logic that it feeds: 34% more wire at placement (965 mm against 719 mm half-perimeter), and global routing asked 130% of
+  the tracks and stopped.
+- Detector blocks: two rows of four blocks, detectors 0 to 3 in the south and 4 to 7 in the north, each with the four
+  masks' registers and its input registers, every cell given a block by its connections and held there by a region during
+  global placement. The placer closes a region to all cells that are not in it, so the read-back and the shared logic had to
+  join a block too: 76% more wire, and global routing asked 157% of the tracks.
+- Rooms at the output stations (the plan in use): the placer keeps its own order, which already gathers each detector's
+  masks together and its output stations by the hit outputs in the east, and the plan fixes where the upper multiplicity cut
+  will stand and keeps room for it there.
+
+The plan in use
+~~~~~~~~~~~~~~~
+
+The place stage runs a first global placement, as release 1.0 did, and takes the mean place of each detector's 20 output
+stations. It centres a room of 6 rows by 174 sites (16.32 x 80.04 um) there, one room per detector; since the output stations
+gather by the hit pins, the eight rooms are stacked in one column along the east edge, in the order of their detectors'
+stations and 10 rows apart. Placement blockages hold each room (split round the well taps in it), the 20 output stations
+stand as fixed cells in the rows along its south and north edges, and the final global placement lays out every other cell
+round them. The output stations are freed again before the repairs, and the rooms stay blocked through the clock tree and
+routing stages, so that no repair or tree cell lands in them. The route stage releases them to the fill and keeps their
+boxes in the database as the property ``eco_rooms``.
+
+.. list-table:: Rooms of the partition at commit 811bf3c (place stage log)
+   :header-rows: 1
+
+   * - Detector
+     - Room (um, lower left and upper right)
+   * - 0
+     - (563.04, 54.40) (643.08, 70.72)
+   * - 1
+     - (610.88, 27.20) (690.92, 43.52)
+   * - 2
+     - (618.70, 81.60) (698.74, 97.92)
+   * - 3
+     - (618.70, 141.44) (698.74, 157.76)
+   * - 4
+     - (618.70, 198.56) (698.74, 214.88)
+   * - 5
+     - (618.70, 282.88) (698.74, 299.20)
+   * - 6
+     - (618.70, 310.08) (698.74, 326.40)
+   * - 7
+     - (605.36, 255.68) (685.40, 272.00)
+
+The room's size comes from the ECO. Synthesis of the patched RTL gave 432 cells more than the frozen one, 128 of them
+flip-flops; the ECO stage's gate-level patch makes 614 cells, because it also decodes the new address and reads the new
+register back. Each mask and detector gets a field of 4 scan flip-flops (4 x 26.28 um2) and its compare of 9 cells
+(61.3 um2), 166.4 um2 in all, so each detector's four fields take 665.6 um2 (52 cells). A room of 1,306 um2, less a few
+well taps, holds that about twice over, which leaves sites for the ECO's hold and repair buffers and for the read-back cells
+of the detector's bits next to their registers. The eight rooms take 10,450 um2, 4.6% of the core, and the placed
+utilization of the frozen partition stays at sign-off's 70.6% (release 1.0: 71.5%).
+
+In the rooms the ECO's fields stand beside the sums that they compare, with the write data, scan and clock of the output
+stations' rows next to them; a room's band of 10 rows holds 44 met3 and 80 met1 tracks, of which the fields' new nets (4
+write-data branches, 4 read-back bits, the scan chain and 4 gated clocks a detector) need few, and no cell pin of the frozen
+layout lies in the room. The picture shows the placed registers by group (one hue a detector, darker for higher masks, pale
+for the input registers, black for the ring station) and the rooms in yellow.
+
+.. image:: ../runs/mask_eval_groups.png
+   :width: 700
+
+The aim for the routed partition was at most 85% of the tracks in every 20 um bin of met2 and met3. met2 keeps to it
+(72.7% in the worst bin); met3 does not (93.6% in the worst bin, 46 bins of 612 above 85%, against 94.1% and 86 bins in
+release 1.0). Changing the global router's adjustments of met1 or met3 moved the worst met3 bin between 91.5% and 95.0%, so
+it stays open (see *Status*).
+
+
 Status
 ------
 
 See the run records *Top level: routability of the memory field*, *Top level: clock tree* and *Top level: sign-off* for the
-figures of the present layout and what remains open.
+figures of the present layout and what remains open, and *Partition: placement plan and rooms for the ECO* for the
+partition's. The partition's met3 stays above the aim of 85% of the tracks in 46 bins.

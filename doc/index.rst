@@ -15,7 +15,7 @@ Kajaani-L0TP is the Level-0 trigger-decision processor of the experiment's trigg
    * - *Kajaani-L0TP interface*
      - Ports, formats, registers and the behavior you verify the block against
    * - *Top-level floorplan*
-     - Regions, memory and pin placement, track budgets and the power grid
+     - Regions, memory and pin placement, track budgets, the power grid, and the partition's placement plan
    * - *Partition port budgets*
      - Derivation of the partition's port budgets for its four placed contexts
    * - *Design review*

@@ -190,22 +190,26 @@ an SDC file does not stand alone, and it writes ``MANIFEST.txt`` only when every
 the views take about half a minute.
 
 The same target hands off a changed partition and the top that holds it. Name their build folders and an output folder of
-their own, for example::
+their own; ``make eco-handoff`` does so for the upper multiplicity cut, whose partition views come from the ECO layout and
+whose top keeps its frozen layout, and writes them under ``build/handoff-eco/``::
 
-    make handoff HANDOFF_PARTITION=build/mask_eval_eco HANDOFF_TOP=build/l0tp_top_eco HANDOFF_OUT=build/handoff_eco
+    make handoff HANDOFF_OUT=build/handoff-eco HANDOFF_PARTITION=build/eco/mask_eval \
+      HANDOFF_PARTITION_DB=build/eco/mask_eval/eco.odb HANDOFF_PARTITION_GDS=build/eco/mask_eval/eco.gds \
+      HANDOFF_TOP_GDS=build/eco/l0tp_top/l0tp_top.gds
 
 ``HANDOFF_PARTITION_DB``, ``HANDOFF_TOP_DB``, ``HANDOFF_PARTITION_GDS`` and ``HANDOFF_TOP_GDS`` name the final databases and
 layouts where they differ from the names of the frozen build (``final.odb`` and ``final.gds`` in the partition's folder,
 ``7_final.odb`` and ``l0tp_top.gds`` in the top's).
 
 Upper multiplicity cut
----------------------
+----------------------
 
-The ECO of release 1.0 adds the register ``MAX_MULT`` at m x 64 + 17 of every local mask (*Kajaani-L0TP interface*). It keeps
-the partition's outline, pins and pin order and the top's placement, so the block's ports, abstract and budgets do not change.
+The ECO adds the register ``MAX_MULT`` at m x 64 + 17 of every local mask (*Kajaani-L0TP interface*). It keeps the
+partition's outline, pins and pin order and the top's placement, so the block's ports, abstract and budgets do not change.
 ``MAX_MULT`` resets to zero, and at zero the block triggers exactly as the frozen design, so configuration software written for
-the frozen design needs no change. The ECO's layout has not closed on the release's frozen partition (*Release 1.0*), so the
-hand-off views of ``make handoff`` are those of the frozen design.
+the frozen design needs no change. In release 1.0 the ECO's layout did not close, and only the frozen design's views were
+handed off (*Release 1.0*). From release 1.1 the ECO is signed off on the partition laid out with room for it (*Release 1.1*):
+``make handoff`` writes the frozen design's views and ``make eco-handoff`` the ECO's.
 
 Typical-only memory model
 -------------------------

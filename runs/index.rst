@@ -316,3 +316,48 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 
      - 0
      - 
+   * - Partition in detector columns, registers fixed in their tiles (``mask_eval_plan.rst``)
+     - mask_eval
+     - global route, stopped (GRT-0116)
+     - -0.335 (clock-tree stage)
+     - 
+     - +0.091
+     - 46,552 edges, 129.8% of the tracks
+     - not routed
+     - 153,412 um2 placed, 68%; wire 965 mm
+   * - Partition in detector blocks held by regions (``mask_eval_plan.rst``)
+     - mask_eval
+     - global route, stopped (GRT-0116)
+     - +0.131 (clock-tree stage)
+     - 
+     - +0.088
+     - 93,350 edges, 156.8% of the tracks
+     - not routed
+     - 154,034 um2 placed, 68%; wire 1,264 mm
+   * - Partition with rooms for the ECO at the output stations (``mask_eval_plan.rst``)
+     - mask_eval
+     - GDS, whole sign-off with ``--record``, PASS (28 passed)
+     - +0.716
+     - 0
+     - +0.103
+     - 22,483 edges, 104.4% (none left after detailed routing)
+     - 0
+     - 14,385 cells, 70.6%; met3 worst bin 93.6%
+   * - Top on the new partition (``mask_eval_plan.rst``)
+     - l0tp_top
+     - GDS, whole sign-off with ``--record``, PASS (30 passed); every check of ``make signoff`` passes
+     - +0.261
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 53,080 cells, 59.9%
+   * - ECO stage on the partition with rooms, and both ECO sign-offs (``mask_eval_eco.rst``, ``mask_eval_plan.rst``)
+     - both
+     - GDS, whole sign-offs with ``--record``, PASS (29 and 30 passed)
+     - +0.703 / +0.261
+     - 0
+     - +0.107 / +0.131
+     - 
+     - 0 (router)
+     - 663 cells and 32 diodes added (4.83%)

@@ -125,9 +125,38 @@ horizontal track to spare where the fields can stand, so the ECO does not close 
 routing settings. It needs room that the frozen partition does not have: cells moved out of the eastern rows, which the 10%
 limit allows in part but the ECO's frozen placement does not, or a frozen layout with spare rows near the detectors.
 
-Not run
--------
+On release 1.0's partition, the whole sign-off runs of the ECO (``signoff/mask_eval_eco.toml`` and
+``signoff/l0tp_top_eco.toml``) and the flat checks with the ECO partition did not run, because the stage stopped at its
+detailed routes, and the hand-off views of the ECO were not built.
 
-The whole sign-off runs of the ECO (``signoff/mask_eval_eco.toml`` and ``signoff/l0tp_top_eco.toml``) and the flat checks with
-the ECO partition did not run on a routed ECO layout, because the stage stops at its detailed routes. The hand-off views of the
-ECO were not built.
+Run on the planned partition
+----------------------------
+
+The partition was then laid out again with a room for the ECO at each detector's output stations (*Partition: placement plan
+and rooms for the ECO*), and frozen anew. The ECO stage reads the rooms from the database (property ``eco_rooms``); it was
+changed only to count the new cells in them and to swap the decap cells beside padded cells in its fill. On that partition
+(``make eco-mask_eval``, the layout of commit 0a21726):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Result
+   * - Detailed routes
+     - no violation: the first pass left 30,043, the sixth none; the repair round's route 347, then none
+   * - New cells in the rooms
+     - 503 of the stage's 614; the rest are the read-back merges by the ring station and the hit cut at ``mask_hit_q``
+   * - Cells changed (``make eco-changes``)
+     - 663 logic cells and 32 diodes added, none removed, resized or moved: 695 of the frozen partition's 14,385 logic cells
+       and diodes, 4.83%, under 10%. Fill and decap, counted apart: 248 and 1,051 changed.
+   * - Abstract against the frozen one (``make eco-views``)
+     - same outline (704.26 x 337.28 um), 289 pins, all 365 port shapes the same
+   * - Equivalence of the ECO netlist to the patched RTL (``make eco-check-equiv``)
+     - equivalent
+   * - Flow's timing after its repair round
+     - setup +0.500 ns, hold +0.123 ns
+   * - Hand-off views (``make eco-handoff``)
+     - 23 files under ``build/handoff-eco``, checked and listed in its manifest
+
+The whole sign-off runs of the ECO and its flat checks are in *Partition: placement plan and rooms for the ECO* and the
+README.

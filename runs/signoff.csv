@@ -2,31 +2,62 @@ name,figure,value
 l0tp_top,bench_candidate_interval_cycles,2
 l0tp_top,bench_input_stall_cycles,0
 l0tp_top,bench_latency_max_cycles,14
-l0tp_top,cell_area_um2,555226
+l0tp_top,cell_area_um2,543844
 l0tp_top,core_area_um2,6.85879e+06
 l0tp_top,die_area_um2,6.9732e+06
 l0tp_top,excepted_endpoints,6734
 l0tp_top,exceptions,10
-l0tp_top,hold_slack_ns,0.099561
+l0tp_top,hold_slack_ns,0.130938
 l0tp_top,max_delays_ns,9.62
 l0tp_top,period_ns,9.62
-l0tp_top,power_mw,195.942
-l0tp_top,setup_slack_ns,0.352554
-l0tp_top,synth_cells,31390
+l0tp_top,power_mw,196.562
+l0tp_top,setup_slack_ns,0.260512
+l0tp_top,synth_cells,30879
 l0tp_top,timed_endpoints,40076
-l0tp_top,wire_length_um,4.5142e+06
+l0tp_top,wire_length_um,4.41676e+06
+l0tp_top_eco,bench_candidate_interval_cycles,2
+l0tp_top_eco,bench_input_stall_cycles,0
+l0tp_top_eco,bench_latency_max_cycles,14
+l0tp_top_eco,cell_area_um2,543844
+l0tp_top_eco,core_area_um2,6.85879e+06
+l0tp_top_eco,die_area_um2,6.9732e+06
+l0tp_top_eco,excepted_endpoints,6734
+l0tp_top_eco,exceptions,10
+l0tp_top_eco,hold_slack_ns,0.130938
+l0tp_top_eco,max_delays_ns,9.62
+l0tp_top_eco,period_ns,9.62
+l0tp_top_eco,power_mw,196.789
+l0tp_top_eco,setup_slack_ns,0.260512
+l0tp_top_eco,synth_cells,30879
+l0tp_top_eco,timed_endpoints,40076
+l0tp_top_eco,wire_length_um,4.41676e+06
 mask_eval,bench_candidate_interval_cycles,2
 mask_eval,bench_input_stall_cycles,0
 mask_eval,bench_latency_max_cycles,14
-mask_eval,cell_area_um2,157973
+mask_eval,cell_area_um2,156021
 mask_eval,core_area_um2,226267
 mask_eval,die_area_um2,237533
 mask_eval,excepted_endpoints,2
 mask_eval,exceptions,3
-mask_eval,hold_slack_ns,0.117852
+mask_eval,hold_slack_ns,0.102948
 mask_eval,period_ns,9.62
-mask_eval,power_mw,9.50418
-mask_eval,setup_slack_ns,0.696132
+mask_eval,power_mw,9.64066
+mask_eval,setup_slack_ns,0.716489
 mask_eval,synth_cells,11728
 mask_eval,timed_endpoints,14714
-mask_eval,wire_length_um,1.01528e+06
+mask_eval,wire_length_um,981779
+mask_eval_eco,bench_candidate_interval_cycles,2
+mask_eval_eco,bench_input_stall_cycles,0
+mask_eval_eco,bench_latency_max_cycles,14
+mask_eval_eco,cell_area_um2,163106
+mask_eval_eco,core_area_um2,226267
+mask_eval_eco,die_area_um2,237533
+mask_eval_eco,excepted_endpoints,2
+mask_eval_eco,exceptions,3
+mask_eval_eco,hold_slack_ns,0.107239
+mask_eval_eco,period_ns,9.62
+mask_eval_eco,power_mw,9.69741
+mask_eval_eco,setup_slack_ns,0.702965
+mask_eval_eco,synth_cells,12128
+mask_eval_eco,timed_endpoints,15366
+mask_eval_eco,wire_length_um,1.02416e+06
