@@ -262,8 +262,8 @@ and clock-tree checks, as the README gives them.
      - partition sign-off (drc), both levels
      - passed (partition drc 3 of 3, commit cb58dfe)
    * - R4-7
-     - The routed partition was to keep every 20 um bin of met2 and met3 under 85% of its tracks; met3 holds 70 to 90% in
-       almost every bin, from the logic's own wire, and no plan tried lowered it.
+     - The routed partition was to keep every 20 um bin of met2 and met3 under 85% of its tracks; met3 holds 60 to 90% in
+       most bins, from the logic's own wire, and no plan tried lowered it below the aim.
      - minor
      - None: met3's worst bin went from 94.1% to 93.6% and the bins above 85% from 86 to 46; the ECO routes regardless.
      - ``make mask_eval-route-usage``

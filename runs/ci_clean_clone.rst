@@ -1,6 +1,18 @@
 Continuous integration from a fresh clone
 =========================================
 
+Run of commit 9c311fa
+---------------------
+
+``.ci/run`` ran again from a fresh clone of commit 9c311fa, the new freeze of the partition laid out with rooms for the ECO,
+with ``HOME`` empty and an empty ``build/`` folder, while ``make signoff`` ran from another fresh clone on the same machine. It
+ended with ``ci: every step passed`` and exit code 0 after 17 minutes and 33 seconds. Sign-off's early items passed on both
+placed layouts (5 passed at each level) and its layout and timing items on both routed layouts (8 passed in the partition, 9
+in the top).
+
+Run of commit d614a22
+---------------------
+
 ``.ci/run`` was run once from a fresh clone of commit d614a22 in a folder outside the working checkout, with ``HOME`` set to an
 empty folder and the environment reduced to ``PATH``, ``PDK_ROOT``, ``PDK``, ``PYTHON_EXE`` and ``FLOW_HOME``. The clone had no
 ``build/`` link, so every stage ran from nothing in ``build/`` inside the clone. A whole sign-off run of the top ran on the same
