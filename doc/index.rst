@@ -24,6 +24,8 @@ Kajaani-L0TP is the Level-0 trigger-decision processor of the experiment's trigg
      - Ports, budgets, clocks, resets, scan, power and hand-off views for chip integration
    * - *Release 1.0*
      - What release 1.0 holds, the commit and runs that it rests on, and what stays open
+   * - *Release 1.1*
+     - The partition laid out anew with room for the upper multiplicity cut, the cut signed off on it, and what stays open
 
 The RTL was frozen at commit f602274, which set ``MASKS_PER_PART`` to 4. A later change of the RTL needs a reason from a report,
 a review or a failing test. One such change followed, at commit f553703: sign-off's register pairing could not follow the

@@ -361,3 +361,21 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 
      - 0 (router)
      - 663 cells and 32 diodes added (4.83%)
+   * - ``make signoff`` from a fresh clone of 9c311fa (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - all four configurations PASS (29, 31, 30, 31 passed), every check passes, 76 min
+     - +0.258 (flat)
+     - 0
+     - +0.131 (flat)
+     - 
+     - 0
+     - 
+   * - ``signoff run --release`` on the four configurations (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - PASS, 29, 31, 30 and 31 passed
+     - +0.716 / +0.261 / +0.703 / +0.261
+     - 0
+     - +0.103 / +0.131 / +0.107 / +0.131
+     - 
+     - 0
+     - 

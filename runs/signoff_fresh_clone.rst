@@ -1,6 +1,66 @@
 Sign-off from a fresh clone
 ===========================
 
+Fresh clone of 9c311fa (release 1.1)
+------------------------------------
+
+``make signoff`` was run from a fresh clone of commit 9c311fa, the new freeze of the partition laid out with rooms for the
+upper multiplicity cut, with ``build/`` a link to an empty folder, on the machine's 15 cores; a CI run from another fresh
+clone ran beside it for its first 18 minutes. It built both levels and the ECO from synthesis to GDS, ran a whole sign-off of
+the frozen partition, the frozen top, the ECO partition and the top around it, and then every project check. It ended with
+exit code 0 after 76 minutes and 2 seconds, and ``build/signoff/verdicts.txt`` read::
+
+  mask_eval: SIGNOFF PASS
+  l0tp_top: SIGNOFF PASS
+  mask_eval_eco: SIGNOFF PASS
+  l0tp_top_eco: SIGNOFF PASS
+  mask_eval-check-floorplan: pass
+  l0tp_top-check-floorplan: pass
+  check-flat-timing: pass
+  check-clock-tree: pass
+  check-port-budgets: pass
+  check-layers: pass
+  check-ir-split: pass
+  check-xprop: pass
+  check-scan-shift: pass
+  check-equiv: pass
+  unit: pass
+  check-abstract-release: pass
+  eco-unit: pass
+  eco-views: pass
+  eco-changes: pass
+  eco-check-equiv: pass
+  eco-check-scan-shift: pass
+  eco-checks-flat: pass
+
+Sign-off's record check found every main figure of each level within 2% of ``runs/signoff.csv``, which the runs with
+``--record`` on the layouts of cb58dfe wrote, so the fresh build gives the recorded layouts::
+
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS mask_eval_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+The checks gave the figures of the working build: flat setup +0.258 ns and hold +0.131 ns, latest clock arrival 6.573 ns and
+skew 0.301 ns through both levels, every partition port within its budget in all four places (``cand_data`` 5.295 ns against
+5.5 ns the closest), the abstract the same as release 1.0's, and for the ECO 695 of 14,385 cells changed (4.83%), its
+abstract the same, its netlist equivalent, and its flat checks passing (setup +0.258 ns, hold +0.131 ns, latest clock
+6.629 ns, skew 0.355 ns).
+
+Release runs
+~~~~~~~~~~~~
+
+On the same layouts, in the same clone, ``signoff run --release`` then ran once on each of the four configurations, one at a
+time, the frozen partition first (7 min 44 s, 22 min 25 s, 9 min 7 s and 24 min 23 s)::
+
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS mask_eval_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+Fresh clone of 435202e (release 1.0)
+------------------------------------
+
 ``make signoff`` was run once from a fresh clone of commit 435202e, with ``build/`` a link to an empty folder, on a machine with
 15 cores and no other sign-off run. It built both levels of the frozen design from synthesis to GDS, ran a whole sign-off of
 the frozen partition and the frozen top, tried the ECO, and then ran every project check. It ended with exit code 2 after 48
@@ -31,7 +91,7 @@ minutes and 3 seconds, and ``build/signoff/verdicts.txt`` read:
   eco-checks-flat: FAIL
 
 Frozen design
--------------
+~~~~~~~~~~~~~
 
 Both levels reach ``SIGNOFF PASS``, the partition with 29 checks and the top with 31, where sign-off's record check found every
 main figure within 2% of ``runs/signoff.csv``, so the fresh build gives the layouts that the recorded runs judged::
@@ -46,14 +106,14 @@ arrival 6.642 ns and skew 0.365 ns through both levels, and every partition port
   ring_out_valid         output    6.1   4.643    0.0   1.193  u_mask_eval_3   PASS
 
 ECO
----
+~~~
 
 The ECO stage stopped at its detailed routes with 5,979 violations, as in *Partition: the upper multiplicity cut as an ECO*.
 Its two sign-off runs and the checks that read its layout could not run, and each of them ran the failing stage again. The
 partition's unit testbench on the patched copy passed.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 On the same layouts, ``signoff run --release`` then ran once on each level of the frozen design, the partition first (8 min 2 s
 and 25 min 23 s), with ``signoff/pending`` empty::
@@ -64,7 +124,7 @@ and 25 min 23 s), with ``signoff/pending`` empty::
 It was not run on ``mask_eval_eco`` and ``l0tp_top_eco``, which have no routed layout.
 
 Earlier run
------------
+~~~~~~~~~~~
 
 The same command from a fresh clone of commit e1fab26 (42 minutes 13 seconds) gave the same verdicts on the frozen design
 but one: the partition budgets failed there (``cand_data`` of ``u_mask_eval_0`` at 7.10 ns against 5.5 ns), before the top's
