@@ -1,11 +1,11 @@
 Release 1.1
 ===========
 
-Release 1.1 of Kajaani-L0TP is the commit that records this note: the frozen design at ``MASKS_PER_PART`` = 4 on a partition
-laid out anew with room for the upper multiplicity cut, and that cut signed off as an ECO on it. The layouts are those that
-``make`` builds from commit 9c311fa, the new freeze (they are unchanged since 811bf3c), and nothing that they are built from
-changed after it. All four configurations reach ``SIGNOFF PASS`` and every project check passes, in ``make signoff`` from a
-fresh clone (*Sign-off from a fresh clone*).
+Release 1.1 of Kajaani-L0TP is commit b31760e: the frozen design at ``MASKS_PER_PART`` = 4 on a partition laid out anew with
+room for the upper multiplicity cut, and that cut signed off as an ECO on it. The layouts are those that ``make`` builds from
+commit 9c311fa, the new freeze (they are unchanged since 811bf3c), and nothing that they are built from changed after it. All
+four configurations reach ``SIGNOFF PASS`` and every project check passes, in ``make signoff`` from a fresh clone (*Sign-off
+from a fresh clone*).
 
 Release 1.0 (commit 0dece60) stays as it was, with its own note (*Release 1.0*): its layouts build from its commit, and
 ``make check-abstract-release`` builds its partition to compare the abstracts.
