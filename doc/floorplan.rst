@@ -415,11 +415,11 @@ The partition routes on met1 to met4. Per 20 um bin there are 58.8 met1 tracks (
 straps (1.6 um every 27.14 um) take about a tenth of met4. Over the core's height that is 530 met3 tracks and 960 met1
 tracks, of which global routing counts 80% of met3 and 40% of met1 (the layer adjustments of ``settings.tcl``).
 
-Release 1.0's routed partition (``scripts/route_usage.py``, run record *Partition: placement plan and rooms for the ECO*)
-used 309 mm of met1, 255 mm of met2, 268 mm of met3 and 157 mm of met4: met3 was 60 to 90% full in most bins, 80 to 90%
-from x = 320 to 600 um, and 94.1% in the worst, while met2 stayed under 71%. Horizontal wire is what the partition lacks: the die is twice as wide as it
-is tall, the candidate's 257 pins take 52% of the met3 tracks of the west edge, and the write data, the read-back and the
-register values run east and west.
+Release 1.0's routed partition (``scripts/route_usage.py``, run record *Partition: placement plan and rooms for the ECO*) used
+309 mm of met1, 255 mm of met2, 268 mm of met3 and 157 mm of met4: met3 was 60 to 90% full in most bins, 80 to 90% from x = 320
+to 600 um, and 94.1% in the worst, while met2 stayed under 71%. Horizontal wire is what the partition lacks: the die is twice as
+wide as it is tall, the candidate's 257 pins take 52% of the met3 tracks of the west edge, and the write data, the read-back and
+the register values run east and west.
 
 Plans tried
 ~~~~~~~~~~~
