@@ -126,6 +126,58 @@ write data and the logic between the registers and the detectors fill the band.
      - 14,882
      - 14,385
 
+In the planned partition the stages added them so (``make cell-kinds-mask_eval``, layout of commit cb58dfe; 11,264 of the
+11,728 cells of synthesis remain, and setup repair replaced the other 464):
+
+.. list-table:: Cells of the planned partition by the stage that added them
+   :header-rows: 1
+
+   * - Kind
+     - Synthesis
+     - Place
+     - CTS
+     - Route
+   * - Logic from synthesis, flip-flops and clock gates
+     - 11,264
+     - 
+     - 
+     - 
+   * - Logic rebuilt by setup repair
+     - 
+     - 91
+     - 944
+     - 
+   * - Port buffers
+     - 
+     - 270
+     - 
+     - 
+   * - Repair buffers (slew, load, fanout)
+     - 
+     - 397
+     - 5
+     - 23
+   * - Setup buffers
+     - 
+     - 
+     - 589
+     - 
+   * - Hold buffers
+     - 
+     - 
+     - 127
+     - 84
+   * - Antenna diodes and loads
+     - 
+     - 
+     - 
+     - 25
+   * - Clock tree
+     - 
+     - 
+     - 566
+     - 
+
 Every class serves the timing, the slews, hold, the antenna rule or the clock, and none was taken out. The antenna loads are
 what the router's antenna repair puts in place of diodes. Of the repeater chains of the final layout (176 in release 1.0, 170
 in the planned partition), most are hold buffers in series and port buffers followed by a slew buffer on a long wire. The
