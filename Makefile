@@ -138,6 +138,28 @@ mask_eval-groups-picture: $(BUILD)/mask_eval/place.def
 
 .PHONY: mask_eval-route-usage mask_eval-groups-picture
 
+# Repeater spacing at the slow corner, and the top's repeaters by net group
+# and region against what the spacing needs
+SLOW_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+SLOW_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+REPEATERS := $(BUILD)/checks/repeaters
+
+$(REPEATERS)/spacing.json: scripts/repeater_spacing.py
+	@mkdir -p $(REPEATERS)
+	$(PYTHON) scripts/repeater_spacing.py --rules $(SLOW_RULES) --lef $(TECH_LEF) --lib $(SLOW_CELL_LIB) \
+	  --out $@ --text $(REPEATERS)/spacing.txt
+
+$(REPEATERS)/%.txt: $(BUILD)/l0tp_top/%.def $(REPEATERS)/spacing.json scripts/repeaters.py scripts/cell_kinds.py
+	$(PYTHON) scripts/repeaters.py $< --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(SRAM_LEF) --lef $(MASK_EVAL_LEF) --spacing $(REPEATERS)/spacing.json \
+	  --text $@ --rst $(REPEATERS)/$*.rst --png $(REPEATERS)/$*.png
+
+l0tp_top-repeaters: $(REPEATERS)/4_place.txt $(REPEATERS)/7_final.txt
+	@mkdir -p runs
+	cp $(REPEATERS)/7_final.png runs/l0tp_top_repeaters.png
+
+.PHONY: l0tp_top-repeaters
+
 $(foreach level,mask_eval l0tp_top,$(eval $(call synth_rules,$(level))))
 $(foreach level,mask_eval l0tp_top,$(eval $(call check_rules,$(level))))
 $(eval $(call views_rules,mask_eval))
@@ -545,7 +567,7 @@ checks: check-flat-timing check-clock-tree check-port-budgets check-layers check
 BAD := $(CHECKS)/bad
 
 check-scripts-fail:
-	$(PYTHON) -m pytest -q scripts/test_checks.py
+	$(PYTHON) -m pytest -q scripts/test_checks.py scripts/test_repeaters.py scripts/test_repeater_spacing.py
 
 # The flat session without the top's parasitics
 check-flat-fails: mask_eval-export l0tp_top-export

@@ -12,7 +12,7 @@ ci: ci-tests ci-function ci-early ci-layout ci-checks
 
 # Test the model, the check scripts and the units
 ci-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model scripts/test_checks.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider model scripts/test_checks.py scripts/test_repeaters.py scripts/test_repeater_spacing.py
 	$(MAKE) unit
 
 # Run the bench, coverage and mutants of each level
