@@ -26,3 +26,11 @@ proc repair_on_extracted_routes {rules setup_margin hold_margin slew_margin} {
     -extract_args [list -ext_model_file $rules] \
     -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin]
 }
+
+# Repair setup by sizing and pin swaps, and rebuilt logic where asked
+# laypnr's buffering step plans the buffers of every net again, whichever
+# ends fail: on the top it added 9,000 buffers for two ends that missed.
+proc repair_setup_without_buffers {margin rebuild} {
+  set moves [expr {$rebuild ? "size,swap,remap" : "size,swap"}]
+  repair_timing -setup -setup_margin $margin -sequence $moves
+}
