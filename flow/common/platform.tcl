@@ -15,6 +15,9 @@ if {[info exists ::env(PNR_HOOKS)]} {
   proc repair_on_extracted_routes {rules setup_margin hold_margin slew_margin} {
     puts "repair on the extracted routes: no hook, left out"
   }
+  proc repair_setup_without_buffers {margin rebuild} {
+    repair_timing -setup -setup_margin $margin -sequence sizeup,swap
+  }
 }
 
 # Liberty by corner

@@ -1,6 +1,7 @@
 # Top-level clock tree
 
 source flow/l0tp_top/views.tcl
+source flow/l0tp_top/repair.tcl
 read_liberty $cell_lib($fast_corner)
 read_liberty $::env(MASK_EVAL_FAST_LIB)
 read_db $build_dir/4_place.odb
@@ -238,12 +239,16 @@ set_mode func
 estimate_parasitics -placement
 
 # Repair slew, load and the shift enable's tree
+size_drivers_for_slew $sizing_slew_aim $sizing_rounds
+estimate_parasitics -placement
 repair_design -case_ports -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 detailed_placement
 
 # Repair setup, then hold with a margin
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_without_buffers $setup_margin 0
+estimate_parasitics -placement
+repair_failing_paths $setup_margin $failing_path_window
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Top-level placement
 
 source flow/l0tp_top/views.tcl
+source flow/l0tp_top/repair.tcl
 read_db $build_dir/3_scan.odb
 read_sdc constraints/l0tp_top.func.sdc
 source $rc_script
@@ -69,11 +70,10 @@ foreach inst [$block getInsts] {
 }
 
 # Place the cells
-# Timing-driven placement keeps the buffers and sizes of its own repair
-# passes. Placed without them, the repair after placement put in 21,195
-# buffers where it had put in 5,582, and detailed routing met 21,800 violations
-# at its seventh iteration, so they stay.
-global_placement -timing_driven -density $place_density
+# The placer's own repair passes are not kept. They buffer the nets of a
+# placement that is still spreading, and kept 13,900 buffers at places that
+# the cells then left.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # Find the clock domain of each scan flip-flop
 # The clock net is followed back through buffers, inverters and clock gates to
@@ -254,11 +254,14 @@ foreach inst [$block getInsts] {
 # Repair slew, load and fanout
 # The shift enable and the test mode are held by case analysis in this mode,
 # and are buffered all the same.
+size_drivers_for_slew $sizing_slew_aim $sizing_rounds
 estimate_parasitics -placement
 repair_design -case_ports -max_wire_length $max_wire_length
 
 # Repair setup at the slow corner
-repair_timing -setup
+repair_setup_without_buffers 0 1
+estimate_parasitics -placement
+repair_failing_paths 0 $failing_path_window
 
 # Release the repair cells from the register groups
 # Buffers that the repair puts behind a held cell join its group, and the

@@ -1,6 +1,7 @@
 # Top-level routing
 
 source flow/l0tp_top/views.tcl
+source flow/l0tp_top/repair.tcl
 read_liberty $cell_lib($fast_corner)
 read_liberty $::env(MASK_EVAL_FAST_LIB)
 read_db $build_dir/5_cts.odb
@@ -97,8 +98,12 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -congesti
 # are routed again when it closes.
 estimate_parasitics -global_routing
 global_route -start_incremental
+size_drivers_for_slew $sizing_slew_aim $sizing_rounds -global_routing
+estimate_parasitics -global_routing
 repair_design_free 10
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_without_buffers $setup_margin 0
+estimate_parasitics -global_routing
+repair_failing_paths $setup_margin $failing_path_window
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -127,8 +132,12 @@ global_route -guide_file $build_dir/route.guide -congestion_report_file $build_d
 global_route -start_incremental
 estimate_from_extraction_rules $rc_rules(max)
 estimate_parasitics -global_routing
+size_drivers_for_slew $sizing_slew_aim $sizing_rounds -global_routing
+estimate_parasitics -global_routing
 repair_design_free $routed_slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_without_buffers $setup_margin 0
+estimate_parasitics -global_routing
+repair_failing_paths $setup_margin $failing_path_window
 estimate_from_wire_values
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
