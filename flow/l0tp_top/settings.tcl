@@ -90,11 +90,27 @@ set partition_clock_delay_cell sky130_fd_sc_hd__clkbuf_8
 # flow's (0.12 ns on an input path). The last repair, on the extracted
 # detailed routes, aims for less, since it reads what sign-off reads. The
 # repairs take no buffer or inverter of the smallest size, whose slew on a
-# routed wire passed the limit where the estimate had kept within it.
+# routed wire passed the limit where the estimate had kept within it, nor of
+# size 2. Trees of high fanout, such as the shift enable's, were built of
+# buf_2 and clkbuf_4 with about six loads a repeater: 1,265 repeaters for
+# 7,633 loads, where 843 of sizes 4 and up serve them.
 set setup_margin 0.2
 set setup_margin_routed 0.1
 set hold_margin 0.1
-set repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkinv_1}
+set repair_dont_use {
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkinv_1
+  sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__clkinv_2
+}
+
+# Sizing before buffering
+# Drivers are sized up while a load of their net sees more than 0.4 ns of
+# slew, which leaves the slew repairs their margins of 10 and 20% below the
+# 0.5 ns limit. Setup repair by sizing and rebuilt logic leaves a few ends
+# short, and buffering then works on the paths within 0.15 ns of its aim
+# alone, the most that the repair looks ahead on a placement.
+set sizing_slew_aim 0.4
+set sizing_rounds 3
+set failing_path_window 0.15
 
 # Routing
 # No layer of the global router gives up capacity, because the row gaps of
@@ -103,8 +119,15 @@ set repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_
 set route_adjustments {}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
-set routed_slew_margin 30
 set routed_slew_limit 0.45
+
+# Slew margin on the second global routes and the extracted routes
+# The repair on the second global routes estimates slew as extraction will
+# read it, and the repair on the extracted detailed routes follows it, so a
+# margin of 20% serves. At 30% the first of the two put in 1,537 buffers,
+# where 20% put in 559, and the repair on the extracted routes then found
+# 165 pins to mend.
+set routed_slew_margin 20
 
 # Repeaters on long nets
 # Detailed routes in the candidate trunk came out up to a third longer than
