@@ -1,5 +1,5 @@
 # Kajaani-L0TP top-level sign-off
-include = ["signoff/l0tp_top.limits.toml", "signoff/l0tp_top.common.toml"]
+include = ["signoff/l0tp_top.limits.toml", "signoff/l0tp_top.common.toml", "signoff/l0tp_top.goals.toml"]
 design = "designs/l0tp_top.json"
 
 # The top holds about 56,000 placed cells and 38,000 well taps beside nine

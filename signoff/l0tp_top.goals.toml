@@ -1,0 +1,22 @@
+# Kajaani-L0TP top level: goals of release 1.2
+# The layout adds at most 11,100 cells to the synthesized netlist's 30,879,
+# half of what it added in release 1.1, and gives no margin away.
+[[goal]]
+figure = "placed_cells"
+max = 42000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.20
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.10
+
+# The top's own power on the sustained workload at the typical corner, an
+# estimate: release 1.1 spent 61.09 mW in its clock network, registers and
+# logic, beside the memories and partitions
+[[goal]]
+figure = "top_own_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 61.09
