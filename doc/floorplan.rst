@@ -325,7 +325,7 @@ Signals are routed on met1 to met4, and clock nets above the leaves may use met5
 #. Repair of slew, load, setup and hold on the global routes.
 #. A second global route of all nets, again without overflow. The repairs crowd the nets that they touch where the wires are
    already tight, and an incremental route led some of them round the row gaps over more than 2.5 mm.
-#. Repair of slew and load on the second routes with a 30% margin, then of setup and hold again, and antenna repair at a 30%
+#. Repair of slew and load on the second routes with a 20% margin, then of setup and hold again, and antenna repair at a 30%
    ratio margin, because the memory and partition pins carry the gate area of a small cell only.
 #. Detailed routing, and a second antenna repair and detailed route where the check still finds a violation.
 #. Extraction with the kit's max rules for the slow scenes and its min rules for the fast ones, and a report of the pins over
@@ -334,11 +334,105 @@ Signals are routed on met1 to met4, and clock nets above the leaves may use met5
 Both modes hold ``scan_en`` and ``scan_mode`` constant, and the repairs skip constant nets, while sign-off holds them to the
 slew limit too. The slew and load repairs of the route stage therefore run with the case analysis of these ports lifted, and
 read the constraints again afterwards. The repairs aim at 0.2 ns of setup slack, because sign-off's extraction read up to
-0.12 ns worse than the flow's. A repair on the detailed routes was tried and dropped: its buffers were routed round the crowded
+0.12 ns worse than the flow's.
+
+Every stage repairs in the same order (``flow/l0tp_top/repair.tcl``). Drivers whose loads see more than 0.4 ns of slew are
+sized up first, a size a round, because synthesis gives most gates their smallest size and a weak gate such as nor4_1 passes
+the limit on a few femtofarads. The slew repair then buffers what sizing can't mend. Setup is repaired by sizing and pin swaps
+(at placement also by rebuilt logic), and only then by buffering, with every net off the paths within 0.15 ns of the aim held,
+because buffering for setup plans the buffers of every net again and put thousands on paths that met. Repair buffers and
+inverters start at size 4. A repair on the detailed routes was tried and dropped: its buffers were routed round the crowded
 gaps again and broke more limits than they mended.
 
 The final stage writes the database, the DEF and the netlist, extracts the routes in the same way and reports the timing of
 both modes at both corners.
+
+Repeaters
+---------
+
+A signal net at the top can run nearly 3 mm, and at the slow corner the slew, not the delay, decides how far one repeater can
+drive it. ``make build/checks/repeaters/spacing.json`` (``scripts/repeater_spacing.py``) derives the spacing from the kit's
+max extraction rules, which the flow and sign-off use for the slow corner, and from the slow Liberty file. The count of
+needed repeaters below uses an aim of 0.35 ns, 30% under the SDC's 0.5 ns limit and a little under the 0.36 ns at which the
+repair on the extracted routes aims.
+
+Each wire is taken at its layer's minimum width, with a quiet neighbour on each side at the track pitch and the signal layer
+below as ground. The resistance is the rules' ``RESOVER 0`` entry at the track spacing, and the capacitance twice the coupling
+and fringe of the ``OVER`` table of the layer below. A fit of the extracted capacitance of 3,883 nets longer than 300 um in the
+release 1.1 layout gave 0.23, 0.18 and 0.20 fF/um on met2, met3 and met4, so the table reads met3 about 40% high, a margin for
+the crowded candidate trunk.
+
+.. list-table:: Signal layers at the slow corner
+   :header-rows: 1
+
+   * - Layer
+     - Width / pitch (um)
+     - r (ohm/um)
+     - c (fF/um)
+   * - met2 (vertical)
+     - 0.14 / 0.46
+     - 1.665
+     - 0.224
+   * - met3 (horizontal)
+     - 0.30 / 0.68
+     - 0.232
+     - 0.262
+   * - met4 (vertical)
+     - 0.30 / 0.92
+     - 0.232
+     - 0.230
+
+A repeater's drive is the slope of a straight line fitted to its delay table at an input slew of 0.35 ns, divided by ln 2.
+Its slew at the far end of a wire of length L that ends in one input of the same repeater is taken as
+sqrt(T\ :sup:`2` + (1.386 rL(cL/2 + C\ :sub:`in`))\ :sup:`2`), where T is the Liberty transition at the lumped load and
+1.386 = ln 4 is the wire's 20 to 80% step response. The slew-limited length is the L at which this reaches the aim.
+
+.. list-table:: Slew-limited lengths at the slow corner (um)
+   :header-rows: 1
+
+   * - Cell
+     - Drive (ohm)
+     - met2 / met3 / met4 at 0.35 ns
+     - met2 / met3 / met4 at 0.5 ns
+     - Load at 0.35 ns (fF)
+   * - buf_4
+     - 3,375
+     - 336 / 288 / 328
+     - 494 / 426 / 484
+     - 78
+   * - buf_8
+     - 1,799
+     - 560 / 497 / 565
+     - 802 / 738 / 838
+     - 137
+   * - buf_12
+     - 1,259
+     - 729 / 703 / 798
+     - 1,001 / 1,045 / 1,186
+     - 194
+   * - clkbuf_8
+     - 2,268
+     - 539 / 475 / 540
+     - 775 / 703 / 799
+     - 128
+   * - inv_8
+     - 1,881
+     - 539 / 484 / 550
+     - 775 / 724 / 823
+     - 145
+
+The delay-optimal spacing, sqrt(2R(C\ :sub:`in` + C\ :sub:`self`)/(rc)), is 2 to 25 times these lengths for every repeater,
+so the slew sets the spacing. The count takes inv_8's lengths, because inv_8 drove more of the nets longer than 400 um in
+release 1.1 than any other cell: 484 um for horizontal distance (met3) and 539 um for vertical distance (met2, the shorter of
+met2 and met4). A net then needs ceil(dx/484 + dy/539) - 1 repeaters by the distance to its farthest load, and
+ceil(C/145 fF) - 1 by its load C (2.33 fF a logic input and 0.262 fF/um of wire), whichever is more. The figures leave out
+vias, detours, switching neighbours and on-chip variation, so they are a floor, not a plan. The 700 um wire-length split lies
+between inv_8's lengths at the aim and at the limit.
+
+``make l0tp_top-repeaters`` (``scripts/repeaters.py``) traces every repeater tree of the top's placed and final layouts from
+its root driver to its loads, gives it a net group and a region (found from the macro places) and counts what its span needs.
+The run record *Top level: repeaters and area recovery* gives the tables. In release 1.1 the trees held 21,357 repeaters in
+series where their spans needed 3,356.
 
 Partition placement plan
 ------------------------

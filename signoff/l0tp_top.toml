@@ -2,7 +2,7 @@
 include = ["signoff/l0tp_top.limits.toml", "signoff/l0tp_top.common.toml", "signoff/l0tp_top.goals.toml"]
 design = "designs/l0tp_top.json"
 
-# The top holds about 56,000 placed cells and 38,000 well taps beside nine
+# The top holds about 42,000 placed cells and 43,000 well taps beside nine
 # memories and four partitions, so every tool gets twice its time.
 patience = 2
 
