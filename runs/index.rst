@@ -379,3 +379,33 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 
      - 0
      - 
+   * - Top placed without the placer's repair passes, setup repair by sizing and rebuilt logic, then buffering on the
+       failing paths alone (``l0tp_top_area_recovery.rst``)
+     - l0tp_top
+     - placement
+     - +0.15
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 39,708 cells (50,426 in release 1.1's placement)
+   * - Release 1.2 top: drivers sized before the slew repair, no repeater of size 2, 20% slew margin on the second global
+       routes (``l0tp_top_area_recovery.rst``)
+     - l0tp_top
+     - GDS, whole sign-off with ``--record``, TOP_VERDICT
+     - TOP_SETUP
+     - 0
+     - TOP_HOLD
+     - 0
+     - 0
+     - 41,989 cells (53,080); flat clock skew 0.420 ns against the aim of 0.4
+   * - Clock skew attempts on the release 1.2 placement (``l0tp_top_area_recovery.rst``)
+     - l0tp_top
+     - GDS, sign-off's timing and clock items
+     - +0.100 to +0.293
+     - 0
+     - +0.070 to +0.118
+     - 0
+     - 0
+     - 41,202 to 42,400 cells; top skew 0.170 to 0.413 ns; of the three checked flat, none met 0.4 ns of skew and 6.7 ns
+       of latest arrival together
