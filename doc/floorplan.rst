@@ -593,6 +593,6 @@ it stays open (see *Status*).
 Status
 ------
 
-See the run records *Top level: routability of the memory field*, *Top level: clock tree* and *Top level: sign-off* for the
-figures of the present layout and what remains open, and *Partition: placement plan and rooms for the ECO* for the
+See the run records *Top level: routability of the memory field*, *Top level: clock tree*, *Top level: sign-off* and *Top
+level: repeaters and area recovery* for the figures of the top's layouts and what remains open, and *Partition: placement plan and rooms for the ECO* for the
 partition's. The partition's met3 stays above the aim of 85% of the tracks in 46 bins.
