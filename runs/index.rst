@@ -392,10 +392,10 @@ capacity. The records beside this table give the paths, the causes and the fixes
    * - Release 1.2 top: drivers sized before the slew repair, no repeater of size 2, 20% slew margin on the second global
        routes (``l0tp_top_area_recovery.rst``)
      - l0tp_top
-     - GDS, whole sign-off with ``--record``, TOP_VERDICT
-     - TOP_SETUP
+     - GDS, whole sign-off with ``--record``, PASS (30 passed, goals 8 of 8)
+     - +0.269
      - 0
-     - TOP_HOLD
+     - +0.118
      - 0
      - 0
      - 41,989 cells (53,080); flat clock skew 0.420 ns against the aim of 0.4
@@ -409,3 +409,12 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 41,202 to 42,400 cells; top skew 0.170 to 0.413 ns; of the three checked flat, none met 0.4 ns of skew and 6.7 ns
        of latest arrival together
+   * - ``make signoff`` from a clone of 4c15b8d (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - all four configurations PASS (29, 31, 30, 31 passed), every check passes, 68 min
+     - +0.269 (flat)
+     - 0
+     - +0.118 (flat)
+     - 0
+     - 0
+     - 41,989 cells at the top

@@ -1,6 +1,53 @@
 Sign-off from a fresh clone
 ===========================
 
+Clone of 4c15b8d (release 1.2)
+------------------------------
+
+A clone of commit f623145 was made with ``build/`` a link to an empty folder, and ``make mask_eval-gds l0tp_top-gds
+eco-l0tp_top-gds`` built both levels and the ECO from synthesis to GDS in it (8 min 24 s), while the working tree's last
+sign-off run went on beside it. Its final DEF files of the top and the partition were the same, byte for byte, as the
+working tree's. The clone was then brought to commit 4c15b8d, which changes only documents and ``runs/signoff.csv``, and
+``make signoff`` ran in it on the machine's 15 cores with no other sign-off run: a whole sign-off of the frozen partition,
+the top, the ECO partition and the top around it, then every project check. It ended with exit code 0 after 68 minutes and
+45 seconds, and ``build/signoff/verdicts.txt`` read::
+
+  mask_eval: SIGNOFF PASS
+  l0tp_top: SIGNOFF PASS
+  mask_eval_eco: SIGNOFF PASS
+  l0tp_top_eco: SIGNOFF PASS
+  mask_eval-check-floorplan: pass
+  l0tp_top-check-floorplan: pass
+  check-flat-timing: pass
+  check-clock-tree: pass
+  check-port-budgets: pass
+  check-layers: pass
+  check-ir-split: pass
+  check-xprop: pass
+  check-scan-shift: pass
+  check-equiv: pass
+  unit: pass
+  check-abstract-release: pass
+  eco-unit: pass
+  eco-views: pass
+  eco-changes: pass
+  eco-check-equiv: pass
+  eco-check-scan-shift: pass
+  eco-checks-flat: pass
+
+Sign-off's record check found every main figure of each level within 2% of ``runs/signoff.csv``, which the working tree's
+runs with ``--record`` wrote, and the top's goals of release 1.2 passed in both top configurations::
+
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS mask_eval_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+The checks gave the working tree's figures: flat setup +0.269 ns and hold +0.118 ns, latest clock arrival 6.183 ns and skew
+0.420 ns through both levels (the check's limits are 7.0 and 0.7 ns; release 1.2's aim of 0.4 ns for the skew is missed),
+every partition port within its budget in all four places, the abstract the same as release 1.0's, and for the ECO 695 of
+14,385 cells changed (4.83%) and its flat checks passing.
+
 Fresh clone of 9c311fa (release 1.1)
 ------------------------------------
 
