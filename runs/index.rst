@@ -418,3 +418,12 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 0
      - 41,989 cells at the top
+   * - ``signoff run --release`` on the four configurations (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - PASS, 31, 31, 29, 30 passed
+     - +0.269 / +0.269 / +0.716 / +0.703
+     - 0
+     - +0.118 / +0.118 / +0.103 / +0.107
+     - 
+     - 0
+     - 

@@ -48,6 +48,17 @@ The checks gave the working tree's figures: flat setup +0.269 ns and hold +0.118
 every partition port within its budget in all four places, the abstract the same as release 1.0's, and for the ECO 695 of
 14,385 cells changed (4.83%) and its flat checks passing.
 
+Release runs
+~~~~~~~~~~~~
+
+On the same layouts, in the same clone, ``signoff run --release`` then ran once on each of the four configurations, one at a
+time, the two top configurations first (23 min 46 s, 25 min 28 s, 7 min 30 s, 8 min 42 s)::
+
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS l0tp_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS mask_eval_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+
 Fresh clone of 9c311fa (release 1.1)
 ------------------------------------
 
