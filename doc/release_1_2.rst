@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 of Kajaani-L0TP is release 1.1 with the top laid out again to take out the repeaters that serve nothing. The
+Release 1.2 of Kajaani-L0TP is commit 7c254a7: release 1.1 with the top laid out again to take out the repeaters that serve nothing. The
 top's layout is the one that ``make`` builds from commit 404fd5c (nothing that it is built from changed after it). All four
 configurations reach ``SIGNOFF PASS`` and every project check passes in ``make signoff`` from a clone of commit 4c15b8d
 (*Sign-off from a fresh clone*), and ``signoff run --release`` then passed on each of the four (31, 31, 29, 30 passed). Every target of the release is met but one: the clock skew through both levels is 0.420 ns
