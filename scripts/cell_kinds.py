@@ -178,6 +178,7 @@ RULES = (
     ("clock tree", "clkbuf_*, clkload* (clock_tree_synthesis)", named(r"clk(buf_|load)")),
     ("clock tree", "clock_tap_* (strip taps of the clock stage)", named(r"clock_tap_\d+$")),
     ("clock tree", "*_clock_delay* (partition clock pin delay)", named(r"\w+_clock_delay\d*$")),
+    ("clock tree", "*_clock_delay*_balance (clock balance of the route stage)", named(r"\w+_clock_delay\d*_balance$")),
     ("hold buffers", "hold* (repair_timing -hold)", named(r"hold\d+$")),
     ("port buffers", "input*, output* (buffer_ports)", named(r"(input|output)\d+$")),
     ("port buffers", "scan_*_buffer (partition scan ports)", named(r"scan_(in|out|en)_buffer\d*$")),

@@ -79,3 +79,165 @@ proc repair_failing_paths {margin window} {
   }
 }
 
+
+# Clock tap of a register's clock pin, by the tree above it
+proc clock_group_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clock_tap_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Mean late arrival of a group of clock pins, shifted by an insertion delay
+proc clock_group_mean {pins insertion} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins] + $insertion}]
+}
+
+# Worst slew at the loads of the cells' outputs
+proc clock_group_slew {insts} {
+  set worst 0.0
+  foreach inst $insts {
+    set net [get_nets -of_objects [get_pins [$inst getName]/X]]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Put a cell of the given size ahead of each of the cells, or none
+# The cells ahead are named after the cell that they feed, with _balance.
+proc set_cells_ahead {cells size} {
+  set block [ord::get_db_block]
+  foreach cell $cells {
+    set input [$cell findITerm A]
+    set ahead [$block findInst [$cell getName]_balance]
+    if {$ahead ne "NULL"} {
+      $ahead setDoNotTouch 0
+      set net [[$ahead findITerm A] getNet]
+      set inner [$input getNet]
+      $input disconnect
+      odb::dbInst_destroy $ahead
+      odb::dbNet_destroy $inner
+      $input connect $net
+    }
+    if {$size eq ""} {
+      continue
+    }
+    set net [$input getNet]
+    set ahead [odb::dbInst_create $block [[ord::get_db] findMaster $size] [$cell getName]_balance]
+    $ahead setLocation {*}[$cell getLocation]
+    $ahead setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block [$cell getName]_balance_net]
+    $inner setSigType CLOCK
+    $input disconnect
+    [$ahead findITerm A] connect $net
+    [$ahead findITerm X] connect $inner
+    $input connect $inner
+  }
+}
+
+# Balance the clock groups on the present estimate
+# The registers of clk fall into groups: one for each strip's tap, and the
+# partitions, whose registers count from their clock pins by their insertion
+# delay. Each group but the latest is brought as near as it comes to the
+# latest group's mean late arrival: a strip by the size of its tap, the
+# partitions by a cell ahead of the cell at each clock pin, which stays as the
+# partition's budget has it. A trial whose slew at the cells' loads passes
+# max_slew is not taken.
+proc balance_clock_groups {sizes max_slew partition_insertion estimate} {
+  set block [ord::get_db_block]
+  set pins [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] ref_name] eq "mask_eval"} {
+      dict lappend pins partitions $pin
+    } else {
+      set group [clock_group_of [sta::sta_to_db_pin $pin]]
+      if {$group eq ""} {
+        error "balance: [get_full_name $pin] is under no clock tap"
+      }
+      dict lappend pins $group $pin
+    }
+  }
+  set partition_cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {_clock_delay\d*$} [$inst getName]]} {
+      lappend partition_cells $inst
+    }
+  }
+  if {[dict exists $pins partitions] && [llength $partition_cells] != [llength [dict get $pins partitions]]} {
+    error "balance: [llength [dict get $pins partitions]] partition clock pins, but [llength $partition_cells] cells at them"
+  }
+
+  estimate_parasitics $estimate
+  set means [dict create]
+  dict for {group group_pins} $pins {
+    set insertion [expr {$group eq "partitions" ? $partition_insertion : 0.0}]
+    dict set means $group [clock_group_mean $group_pins $insertion]
+    puts [format "balance: %s, %d clock pins, mean late arrival %.3f ns" $group [llength $group_pins] \
+      [dict get $means $group]]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {group group_pins} $pins {
+    if {$group eq "partitions"} {
+      set insertion $partition_insertion
+      set options [concat [list ""] $sizes]
+      set apply {set_cells_ahead $partition_cells $option}
+      set judged $partition_cells
+      foreach cell $partition_cells {
+        $cell setDoNotTouch 0
+      }
+    } else {
+      set insertion 0.0
+      set tap [$block findInst $group]
+      set options $sizes
+      set apply {$tap swapMaster [[ord::get_db] findMaster $option]}
+      set judged [list $tap]
+      $tap setDoNotTouch 0
+    }
+    set start [expr {$group eq "partitions" ? "" : [[$tap getMaster] getName]}]
+    set best [list [expr {abs($target - [dict get $means $group])}] $start [dict get $means $group]]
+    foreach option $options {
+      eval $apply
+      estimate_parasitics $estimate
+      set mean [clock_group_mean $group_pins $insertion]
+      set cells $judged
+      if {$group eq "partitions" && $option ne ""} {
+        foreach cell $partition_cells {
+          lappend cells [$block findInst [$cell getName]_balance]
+        }
+      }
+      set slew [clock_group_slew $cells]
+      puts [format "balance:   %s with %s: %.3f ns, slew %.3f ns" $group [expr {$option eq "" ? "nothing ahead" : $option}] $mean $slew]
+      if {$slew <= $max_slew && abs($target - $mean) < [lindex $best 0]} {
+        set best [list [expr {abs($target - $mean)}] $option $mean]
+      }
+    }
+    set option [lindex $best 1]
+    eval $apply
+    foreach cell $judged {
+      $cell setDoNotTouch 1
+    }
+    if {$group eq "partitions" && $option ne ""} {
+      foreach cell $partition_cells {
+        [$block findInst [$cell getName]_balance] setDoNotTouch 1
+      }
+    }
+    puts [format "balance: %s takes %s, %.3f ns against %.3f ns" $group \
+      [expr {$option eq "" ? "nothing ahead" : $option}] [lindex $best 2] $target]
+  }
+  estimate_parasitics $estimate
+}

@@ -101,9 +101,9 @@ global_route -start_incremental
 size_drivers_for_slew $sizing_slew_aim $sizing_rounds -global_routing
 estimate_parasitics -global_routing
 repair_design_free 10
-repair_setup_without_buffers $setup_margin 0
+repair_setup_without_buffers $setup_margin_global_routes 0
 estimate_parasitics -global_routing
-repair_failing_paths $setup_margin $failing_path_window
+repair_failing_paths $setup_margin_global_routes $failing_path_window
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -117,8 +117,10 @@ remove_repeated_buffers
 global_route -guide_file $build_dir/route.guide -congestion_report_file $build_dir/reports/congestion_repair.rpt \
   -congestion_iterations 100
 
-# Repair on the second global routes, and protect the gates against antenna
-# charge
+# Balance the clock, repair on the second global routes, and protect the
+# gates against antenna charge
+# The strips' taps and the partitions' clock pin cells are sized first, so
+# that the repairs see the clock as it will stand (see the settings).
 # The new routes are longer in places than the first ones, so the slew and
 # load margin is wider, and setup and hold are repaired again behind it. The
 # antenna margin covers the memory and partition pins, whose views carry the
@@ -132,12 +134,13 @@ global_route -guide_file $build_dir/route.guide -congestion_report_file $build_d
 global_route -start_incremental
 estimate_from_extraction_rules $rc_rules(max)
 estimate_parasitics -global_routing
+balance_clock_groups $clock_balance_cells $clock_balance_max_slew $partition_clock_insertion -global_routing
 size_drivers_for_slew $sizing_slew_aim $sizing_rounds -global_routing
 estimate_parasitics -global_routing
 repair_design_free $routed_slew_margin
-repair_setup_without_buffers $setup_margin 0
+repair_setup_without_buffers $setup_margin_global_routes 0
 estimate_parasitics -global_routing
-repair_failing_paths $setup_margin $failing_path_window
+repair_failing_paths $setup_margin_global_routes $failing_path_window
 estimate_from_wire_values
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin

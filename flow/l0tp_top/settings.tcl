@@ -85,17 +85,46 @@ set clock_buffer_distance 450
 set clock_strip_min_sinks 50
 set partition_clock_delay_cell sky130_fd_sc_hd__clkbuf_8
 
+# Clock balance on the global routes
+# Once routed, each strip's registers arrive later than the tree builder
+# priced them, by a different amount in each strip: in release 1.2 the
+# ingress strip by 0.05 ns and the builder channel's deep tree by 0.29 ns,
+# which left 0.42 ns of skew through both levels. On the second global routes,
+# timed with the extraction rules, the strips' means came within 0.05 ns of
+# the extracted detailed routes, so the taps and the partitions' clock pin
+# cells are sized there to meet the latest strip (balance_clock_groups in
+# repair.tcl): a strip by the size of its tap, the partitions by a cell
+# ahead of the clkbuf_8 at each clock pin, which stays as the partition's
+# budget has it. These cells drive the top of a tree, which sharpens the edge
+# again, and may reach 0.35 ns of slew at the slow corner. A partition's
+# registers arrive 1.58 ns behind its clock pin, late, at the slow corner: the
+# mean over its registers in the flat timing of release 1.2, less the pin's
+# own arrival.
+set clock_balance_cells {
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set clock_balance_max_slew 0.35
+set partition_clock_insertion 1.58
+
 # Timing repair
 # The setup margin covers what sign-off's extraction reads worse than the
-# flow's (0.12 ns on an input path). The last repair, on the extracted
-# detailed routes, aims for less, since it reads what sign-off reads. The
+# flow's (0.12 ns on an input path). With the clock groups balanced, the
+# ingress strip and the column channels launch later into the builder channel,
+# and the detailed routes then read setup about 0.3 ns below the second global
+# routes (release 1.2, unbalanced: 0.31 ns of slack right after detailed
+# routing; balanced with a margin of 0.2 ns on the global routes: 0.01 ns,
+# and 0.15 ns at sign-off). The repairs on the global routes therefore aim at
+# 0.25 ns, which left 0.23 ns at sign-off. The last repair, on the extracted
+# detailed routes, reads what sign-off reads and aims at the same 0.25 ns,
+# 0.05 ns past the release's goal. The
 # repairs take no buffer or inverter of the smallest size, whose slew on a
 # routed wire passed the limit where the estimate had kept within it, nor of
 # size 2. Trees of high fanout, such as the shift enable's, were built of
 # buf_2 and clkbuf_4 with about six loads a repeater: 1,265 repeaters for
 # 7,633 loads, where 843 of sizes 4 and up serve them.
 set setup_margin 0.2
-set setup_margin_routed 0.1
+set setup_margin_global_routes 0.25
+set setup_margin_routed 0.25
 set hold_margin 0.1
 set repair_dont_use {
   sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkinv_1
