@@ -20,3 +20,11 @@ min = 0.10
 figure = "top_own_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max = 61.09
+
+# Skew of the top's clock at its registers and memories, as sign-off reads
+# it: release 1.2 aims at 0.4 ns, against the design's limit of 0.7 ns. The
+# skew through both levels, with the partitions' registers, is the project's
+# flat clock check (make check-clock-tree), recorded in the run records.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.40
