@@ -178,7 +178,7 @@ foreach mode {func shift} {
   set_max_transition $routed_slew_limit [current_design]
 }
 set_mode func
-repair_on_extracted_routes $rc_rules(max) $setup_margin_routed $hold_margin $routed_slew_margin
+repair_on_extracted_routes $rc_rules(max) $setup_margin_routed $hold_margin_routed $routed_slew_margin
 foreach mode {func shift} {
   read_sdc -mode $mode constraints/l0tp_top.$mode.sdc
   set_mode $mode

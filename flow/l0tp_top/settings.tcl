@@ -126,6 +126,13 @@ set setup_margin 0.2
 set setup_margin_global_routes 0.25
 set setup_margin_routed 0.25
 set hold_margin 0.1
+
+# Hold margin of the repair on the extracted detailed routes
+# That repair extracts with the slow corner's rules and reads the fast
+# corner's hold on them, which put an input path of the ingress strip at
+# 0.127 ns of hold where the min rules then read 0.086 ns. It therefore aims
+# at the margin above plus that difference.
+set hold_margin_routed 0.15
 set repair_dont_use {
   sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkinv_1
   sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__clkinv_2

@@ -40,7 +40,8 @@ close $target
 # to 1.615 um joins the pin's li1 to its met1, but the kit's LEF leaves it out
 # of the pin. The router twice put a contact of its own right beside it, and
 # the two made one mcon 0.295 um long, where ct.1_b allows 0.17 um. The copy
-# names the contact as part of the pin's li1 port.
+# names the contact as part of the pin's li1 port. It lies in a folder of its
+# own, since the GDS merge reads every LEF beside the DEF as well.
 set source [open $cell_lef]
 set text [read $source]
 close $source
@@ -57,7 +58,8 @@ foreach size {1 2 4} {
   set text [string replace $text $end $end "\n      LAYER mcon ;\n        RECT 6.640000 1.445000 6.810000 1.615000 ;\n"]
   incr patched
 }
-set cell_lef $build_dir/[file tail $cell_lef]
+file mkdir $build_dir/cells
+set cell_lef $build_dir/cells/[file tail $cell_lef]
 set target [open $cell_lef w]
 puts -nonewline $target $text
 close $target
