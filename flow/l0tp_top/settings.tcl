@@ -96,14 +96,14 @@ set partition_clock_delay_cell sky130_fd_sc_hd__clkbuf_8
 # repair.tcl): a strip by the size of its tap, the partitions by a cell
 # ahead of the clkbuf_8 at each clock pin, which stays as the partition's
 # budget has it. These cells drive the top of a tree, which sharpens the edge
-# again, and may reach 0.35 ns of slew at the slow corner. A partition's
+# again, and their loads may see the routed slew limit less the 10% that the
+# slew repairs keep in hand. A partition's
 # registers arrive 1.58 ns behind its clock pin, late, at the slow corner: the
 # mean over its registers in the flat timing of release 1.2, less the pin's
 # own arrival.
 set clock_balance_cells {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 }
-set clock_balance_max_slew 0.35
 set partition_clock_insertion 1.58
 
 # Timing repair
@@ -151,11 +151,13 @@ set failing_path_window 0.15
 # Routing
 # No layer of the global router gives up capacity, because the row gaps of
 # the memory field use nearly all of theirs. The antenna margin covers the
-# memory and partition pins, whose views carry a small gate area only.
+# memory and partition pins, whose views carry a small gate area only. The
+# clock balance's cells keep to the routed slew limit less 10%.
 set route_adjustments {}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set routed_slew_limit 0.45
+set clock_balance_max_slew [expr {0.9 * $routed_slew_limit}]
 
 # Slew margin on the second global routes and the extracted routes
 # The repair on the second global routes estimates slew as extraction will
