@@ -222,7 +222,7 @@ $(MASK_EVAL_INSERTION) $(MASK_EVAL_BUDGETED_LIB) &: $(BUILD)/mask_eval/budget.st
 mask_eval-budget-view: $(MASK_EVAL_BUDGETED_LIB)
 .PHONY: mask_eval-budget-view
 
-TOP_INPUTS := flow/l0tp_top/views.tcl $(l0tp_top_NEEDS)
+TOP_INPUTS := flow/l0tp_top/views.tcl flow/l0tp_top/repair.tcl $(l0tp_top_NEEDS)
 $(eval $(call stage_rules,l0tp_top,floorplan,1_floorplan,$(BUILD)/l0tp_top/synth/l0tp_top.v,$(TOP_INPUTS) $(l0tp_top_SDC)))
 $(eval $(call stage_rules,l0tp_top,power_grid,2_power_grid,$(BUILD)/l0tp_top/1_floorplan.odb,$(TOP_INPUTS)))
 $(eval $(call stage_rules,l0tp_top,scan,3_scan,$(BUILD)/l0tp_top/2_power_grid.odb,$(TOP_INPUTS)))

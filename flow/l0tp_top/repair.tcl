@@ -80,21 +80,28 @@ proc repair_failing_paths {margin window} {
 }
 
 
-# Clock tap of a register's clock pin, by the tree above it
-proc clock_group_of {iterm} {
+# Clock cells above a register's clock pin, from its strip's tap down, or
+# nothing where no tap is above it
+proc clock_path_of {iterm} {
+  set path {}
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return ""
+      return {}
     }
     set inst [$driver getInst]
+    set path [linsert $path 0 $inst]
     if {[string match clock_tap_* [$inst getName]]} {
-      return [$inst getName]
+      return $path
     }
-    set net [[$inst findITerm A] getNet]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
   }
-  return ""
+  return {}
 }
 
 # Mean late arrival of a group of clock pins, shifted by an insertion delay
@@ -153,23 +160,27 @@ proc set_cells_ahead {cells size} {
 # Balance the clock groups on the present estimate
 # The registers of clk fall into groups: one for each strip's tap, and the
 # partitions, whose registers count from their clock pins by their insertion
-# delay. Each group but the latest is brought as near as it comes to the
-# latest group's mean late arrival: a strip by the size of its tap, the
-# partitions by a cell ahead of the cell at each clock pin, which stays as the
-# partition's budget has it. A trial whose slew at the cells' loads passes
-# max_slew is not taken.
+# delay. First the branches where each strip's tree splits are balanced
+# against each other, then each group but the latest is brought as near as
+# it comes to the latest group's mean late arrival: a strip by the size of
+# its tap, the partitions by a cell ahead of the cell at each clock pin,
+# which stays as the partition's budget has it. A trial whose slew at the
+# cells' loads passes max_slew is not taken.
 proc balance_clock_groups {sizes max_slew partition_insertion estimate} {
   set block [ord::get_db_block]
   set pins [dict create]
+  set paths [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
     if {[get_property [get_property $pin instance] ref_name] eq "mask_eval"} {
       dict lappend pins partitions $pin
     } else {
-      set group [clock_group_of [sta::sta_to_db_pin $pin]]
-      if {$group eq ""} {
+      set path [clock_path_of [sta::sta_to_db_pin $pin]]
+      if {$path eq ""} {
         error "balance: [get_full_name $pin] is under no clock tap"
       }
+      set group [[lindex $path 0] getName]
       dict lappend pins $group $pin
+      dict set paths $pin $path
     }
   }
   set partition_cells {}
@@ -182,6 +193,58 @@ proc balance_clock_groups {sizes max_slew partition_insertion estimate} {
     error "balance: [llength [dict get $pins partitions]] partition clock pins, but [llength $partition_cells] cells at them"
   }
 
+  # Balance the branches where each strip's tree first splits
+  # Once routed, these lay as far apart as the strips did: the two halves of
+  # the builder channel's tree 0.26 ns in one layout. Each branch but the
+  # latest gets the size of its top cell that brings it nearest to the
+  # latest branch of its strip.
+  estimate_parasitics $estimate
+  dict for {group group_pins} $pins {
+    if {$group eq "partitions"} {
+      continue
+    }
+    set depth 0
+    while 1 {
+      set cells [lsort -unique [lmap pin $group_pins { lindex [dict get $paths $pin] $depth }]]
+      if {[llength $cells] != 1 || [lindex $cells 0] eq ""} {
+        break
+      }
+      incr depth
+    }
+    if {[llength $cells] < 2 || [lsearch $cells ""] >= 0} {
+      continue
+    }
+    set branches [dict create]
+    foreach pin $group_pins {
+      dict lappend branches [lindex [dict get $paths $pin] $depth] $pin
+    }
+    set branch_means [dict create]
+    dict for {cell branch_pins} $branches {
+      dict set branch_means $cell [clock_group_mean $branch_pins 0.0]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $branch_means]]
+    dict for {cell branch_pins} $branches {
+      set start [[$cell getMaster] getName]
+      set best [list [expr {abs($target - [dict get $branch_means $cell])}] $start [dict get $branch_means $cell]]
+      $cell setDoNotTouch 0
+      foreach size $sizes {
+        $cell swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics $estimate
+        set mean [clock_group_mean $branch_pins 0.0]
+        set slew [clock_group_slew [list $cell]]
+        puts [format "balance:   %s, branch %s with %s: %.3f ns, slew %.3f ns" $group [$cell getName] $size $mean $slew]
+        if {$slew <= $max_slew && abs($target - $mean) < [lindex $best 0]} {
+          set best [list [expr {abs($target - $mean)}] $size $mean]
+        }
+      }
+      $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      $cell setDoNotTouch 1
+      puts [format "balance: %s, branch %s (%d clock pins) takes %s, %.3f ns against %.3f ns" $group [$cell getName] \
+        [llength $branch_pins] [lindex $best 1] [lindex $best 2] $target]
+    }
+  }
+
+  # Balance the groups
   estimate_parasitics $estimate
   set means [dict create]
   dict for {group group_pins} $pins {
