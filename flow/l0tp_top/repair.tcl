@@ -304,3 +304,34 @@ proc balance_clock_groups {sizes max_slew partition_insertion estimate} {
   }
   estimate_parasitics $estimate
 }
+
+# Obstructions over a contact inside each instance of some masters
+# The box is in the master's coordinates, in microns; it is turned with each
+# instance's orientation. Returns the obstructions made.
+proc obstruct_hidden_contacts {masters layer_name box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  set made {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $masters [$master getName]] < 0} {
+      continue
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] x y
+    switch [$inst getOrient] {
+      R0 { set box [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] }
+      MX { set box [list [expr {$x + $x1}] [expr {$y + $height - $y2}] [expr {$x + $x2}] [expr {$y + $height - $y1}]] }
+      MY { set box [list [expr {$x + $width - $x2}] [expr {$y + $y1}] [expr {$x + $width - $x1}] [expr {$y + $y2}]] }
+      R180 { set box [list [expr {$x + $width - $x2}] [expr {$y + $height - $y2}] [expr {$x + $width - $x1}] \
+        [expr {$y + $height - $y1}]] }
+      default { error "obstruct: [$inst getName] stands turned [$inst getOrient]" }
+    }
+    lappend made [odb::dbObstruction_create $block $layer {*}$box]
+  }
+  puts "route: [llength $made] obstructions on $layer_name over the contacts of [join $masters {, }]"
+  return $made
+}

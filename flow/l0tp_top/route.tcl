@@ -152,6 +152,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Keep the router's contacts clear of the set flip-flops' own
+# In sky130_fd_sc_hd__sdfstp_1, _2 and _4 an mcon at 6.64 to 6.81 um by 1.445
+# to 1.615 um joins SET_B's li1 to its met1, but the kit's LEF leaves it out
+# of the pin. The router put a contact of its own right beside it on two
+# flip-flops, and the two made one mcon 0.295 um long, where ct.1_b allows
+# 0.17 um. Each such contact stands as an obstruction on mcon while the
+# detailed routes are made and mended.
+set contact_obstructions [obstruct_hidden_contacts {sky130_fd_sc_hd__sdfstp_1 sky130_fd_sc_hd__sdfstp_2
+  sky130_fd_sc_hd__sdfstp_4} mcon {6.640 1.445 6.810 1.615}]
+
 # Route in detail
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64
 puts "route: [detailed_route_num_drvs] violations after detailed routing"
@@ -179,6 +189,9 @@ foreach mode {func shift} {
 }
 set_mode func
 repair_on_extracted_routes $rc_rules(max) $setup_margin_routed $hold_margin_routed $routed_slew_margin
+foreach obstruction $contact_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 foreach mode {func shift} {
   read_sdc -mode $mode constraints/l0tp_top.$mode.sdc
   set_mode $mode

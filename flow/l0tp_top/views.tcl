@@ -35,36 +35,6 @@ set target [open $memory_lib w]
 puts -nonewline $target $text
 close $target
 
-# Copy the cell LEF with the contact inside the set flip-flops' SET_B pin
-# In sky130_fd_sc_hd__sdfstp_1, _2 and _4 an mcon at 6.64 to 6.81 um by 1.445
-# to 1.615 um joins the pin's li1 to its met1, but the kit's LEF leaves it out
-# of the pin. The router twice put a contact of its own right beside it, and
-# the two made one mcon 0.295 um long, where ct.1_b allows 0.17 um. The copy
-# names the contact as part of the pin's li1 port. It lies in a folder of its
-# own, since the GDS merge reads every LEF beside the DEF as well.
-set source [open $cell_lef]
-set text [read $source]
-close $source
-set contact "RECT 6.640000 1.445000 7.065000 1.765000 ;"
-set patched 0
-foreach size {1 2 4} {
-  set start [string first "MACRO sky130_fd_sc_hd__sdfstp_$size\n" $text]
-  set pin [string first "PIN SET_B" $text $start]
-  set rect [string first $contact $text $pin]
-  if {$start < 0 || $pin < 0 || $rect < 0 || $rect > [string first "END SET_B" $text $pin]} {
-    error "views: no li1 port of SET_B in sky130_fd_sc_hd__sdfstp_$size of $cell_lef"
-  }
-  set end [expr {$rect + [string length $contact]}]
-  set text [string replace $text $end $end "\n      LAYER mcon ;\n        RECT 6.640000 1.445000 6.810000 1.615000 ;\n"]
-  incr patched
-}
-file mkdir $build_dir/cells
-set cell_lef $build_dir/cells/[file tail $cell_lef]
-set target [open $cell_lef w]
-puts -nonewline $target $text
-close $target
-puts "views: $patched set flip-flops name the contact of SET_B in $cell_lef"
-
 # Read technology, cells and macros
 read_lef $tech_lef
 read_lef $cell_lef
