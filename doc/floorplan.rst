@@ -299,7 +299,7 @@ Clock trees
 - The sinks are sorted into vertical strips free of macros, found from the macro columns: the ingress strip, the two column
   channels, the builder channel and the resolver strip. A sink above a macro column, in a row gap or a margin, joins the nearer
   strip, and a strip with fewer than 50 sinks gives them to the nearest strip with more. Each strip gets a tap buffer in the
-  lower row gap, and a tree of its own below the tap. Clock buffers stand at most 450 um apart, and the tree aims at 0.19 ns
+  lower row gap, and a tree of its own below the tap. Clock buffers stand at most 450 um apart, and the tree aims at 0.15 ns
   of slew at the register pins at the slow corner, which keeps them under 150 ps at the typical one.
 - The trunk from the clock pin to the taps is built next, with the strip trees held, and the tree builder balances it with the
   time behind each tap. The taps all sit in the lower row gap, so the trunk runs along the gap and is routed as it was priced.
@@ -314,6 +314,19 @@ The memories' clock pins are taken off the clock net before the trees are built,
 register nearest to it, so that every memory is clocked with the registers around it. Left to the tree builder, memories end
 on a tree of their own, which at a top like this one clocked them 1.5 ns before the registers.
 
+The tree builder prices the clock wires from the layers' wire values. Routed, the nets above the leaves carried 1.36 to 1.57
+times the capacitance that it had priced, and each strip's registers came later than priced by a different amount: the
+ingress strip's by 0.05 ns, the builder channel's deep tree's by 0.29 ns, so that the registers of both levels spread over
+0.42 ns in release 1.2. The route stage therefore balances the clock once more on its second global routes, timed with the
+extraction rules, where each strip's mean came within 0.05 ns of the extracted detailed routes
+(``balance_clock_groups`` in ``flow/l0tp_top/repair.tcl``). The registers of ``clk`` fall into groups, one for each tap and
+one for the partitions, whose registers count from their clock pins by 1.58 ns (their mean late arrival behind the pin at the
+slow corner, from the flat timing of release 1.2). Each group but the latest comes as near as it can to the latest group's
+mean late arrival: a strip by the size of its tap (``clkbuf_2`` to ``clkbuf_16``), the partitions by a cell ahead of the
+``clkbuf_8`` at each clock pin, which stays as the partition's budget has it. A size whose slew at the cells' loads passes
+0.405 ns at the slow corner (the routed slew limit less the 10% that the slew repairs keep) is not taken; these cells drive the
+top of a tree, which sharpens the edge again. The record *Top level: clock balance* gives the figures.
+
 ``ring_clk`` has a tree of its own for its 154 registers.
 
 Routing
@@ -325,24 +338,33 @@ Signals are routed on met1 to met4, and clock nets above the leaves may use met5
 #. Repair of slew, load, setup and hold on the global routes.
 #. A second global route of all nets, again without overflow. The repairs crowd the nets that they touch where the wires are
    already tight, and an incremental route led some of them round the row gaps over more than 2.5 mm.
-#. Repair of slew and load on the second routes with a 20% margin, then of setup and hold again, and antenna repair at a 30%
-   ratio margin, because the memory and partition pins carry the gate area of a small cell only.
-#. Detailed routing, and a second antenna repair and detailed route where the check still finds a violation.
+#. The clock balance of the section *Clock trees* on the second routes, then repair of slew and load with a 20% margin, then
+   of setup and hold again, and antenna repair at a 30% ratio margin, because the memory and partition pins carry the gate
+   area of a small cell only.
+#. Detailed routing, and a second antenna repair and detailed route where the check still finds a violation. While the
+   detailed routes are made and mended, an obstruction on mcon stands over the contact inside each set flip-flop's ``SET_B``
+   pin (``sdfstp_1``, ``_2`` and ``_4``), which the kit's LEF leaves out: the router put a contact of its own beside it on two
+   flip-flops, and the two made one mcon of 0.295 um, where ct.1_b allows 0.17 um.
+#. Repair of slew, load, setup and hold on the extraction of the detailed routes, at the slow corner's max rules, with the
+   changed nets routed again.
 #. Extraction with the kit's max rules for the slow scenes and its min rules for the fast ones, and a report of the pins over
    their slew or load limit and of the worst slacks.
 
 Both modes hold ``scan_en`` and ``scan_mode`` constant, and the repairs skip constant nets, while sign-off holds them to the
 slew limit too. The slew and load repairs of the route stage therefore run with the case analysis of these ports lifted, and
-read the constraints again afterwards. The repairs aim at 0.2 ns of setup slack, because sign-off's extraction read up to
-0.12 ns worse than the flow's.
+read the constraints again afterwards. The repairs aim at 0.2 ns of setup slack on the placement and the tree, because
+sign-off's extraction read up to 0.12 ns worse than the flow's, and at 0.25 ns on the global and the extracted routes: with the
+clock balanced, the ingress strip and the column channels launch later into the builder channel, and the detailed routes read
+setup about 0.3 ns below the second global routes.
 
 Every stage repairs in the same order (``flow/l0tp_top/repair.tcl``). Drivers whose loads see more than 0.4 ns of slew are
 sized up first, a size a round, because synthesis gives most gates their smallest size and a weak gate such as nor4_1 passes
 the limit on a few femtofarads. The slew repair then buffers what sizing can't mend. Setup is repaired by sizing and pin swaps
 (at placement also by rebuilt logic), and only then by buffering, with every net off the paths within 0.15 ns of the aim held,
 because buffering for setup plans the buffers of every net again and put thousands on paths that met. Repair buffers and
-inverters start at size 4. A repair on the detailed routes was tried and dropped: its buffers were routed round the crowded
-gaps again and broke more limits than they mended.
+inverters start at size 4. A repair on the detailed routes with plain buffering was tried and dropped: its buffers were routed
+round the crowded gaps again and broke more limits than they mended. The repair on the extraction that the route stage runs
+routes the changed nets again and undoes a round that made things worse.
 
 The final stage writes the database, the DEF and the netlist, extracts the routes in the same way and reports the timing of
 both modes at both corners.

@@ -28,7 +28,8 @@ Kajaani-L0TP is the Level-0 trigger-decision processor of the experiment's trigg
    * - *Release 1.1*
      - The partition laid out anew with room for the upper multiplicity cut, the cut signed off on it, and what stays open
    * - *Release 1.2*
-     - The top laid out again without the repeaters that served nothing, its figures against release 1.1, and what stays open
+     - The top laid out again without the repeaters that served nothing and with its clock balanced on the global routes,
+       its figures against release 1.1, and what stays open
 
 The RTL was frozen at commit f602274, which set ``MASKS_PER_PART`` to 4. A later change of the RTL needs a reason from a report,
 a review or a failing test. One such change followed, at commit f553703: sign-off's register pairing could not follow the

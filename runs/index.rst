@@ -427,3 +427,22 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 
      - 0
      - 
+   * - Clock balance attempts on the release 1.2 placement: the partitions under a tap of their own, the tree priced from
+       the extraction rules or scaled, a copy of the cell LEF, the balance without its branches (``l0tp_top_clock_balance.rst``)
+     - l0tp_top
+     - GDS, sign-off's timing, clock, electrical and power items, flat checks
+     - +0.148 to +0.286
+     - 0
+     - +0.114 to +0.145
+     - 0
+     - 0 to 2 (ct.1_b, one layout)
+     - 41,474 to 43,004 cells; flat skew 0.277 to 0.448 ns; own power 60.52 to 62.73 mW
+   * - Release 1.2 top: clock balanced on the second global routes, branches and groups (``l0tp_top_clock_balance.rst``)
+     - l0tp_top
+     - GDS, whole sign-off with ``--record``, PASS (30 passed, goals 9 of 9)
+     - +0.232
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - 41,545 cells; flat clock skew 0.310 ns, latest 6.259 ns; own power 60.63 mW

@@ -353,6 +353,11 @@ spend on data paths, a tighter limit on the trunk alone (0.1 ns) and evening out
 or were undone by the tool. The skew aim therefore stays open: it needs the partition pins on the trunk together with a delay
 at each pin chosen from the arrival at that partition's registers, which was not laid out in this release.
 
+Later runs found the cause elsewhere: routed, each strip's registers come later than the tree builder priced them, by a
+different amount in each strip, and the route stage now balances the clock on its second global routes. The record *Top
+level: clock balance* gives those runs and the figures of the layout that meets the aim; the figures of this record stay
+those of the layout of commit 404fd5c.
+
 Before and after
 ----------------
 
