@@ -152,12 +152,12 @@ set failing_path_window 0.15
 # No layer of the global router gives up capacity, because the row gaps of
 # the memory field use nearly all of theirs. The antenna margin covers the
 # memory and partition pins, whose views carry a small gate area only. The
-# clock balance's cells keep to the routed slew limit less 10%.
+# clock balance's cells keep to the routed slew limit less 10% (0.405 ns).
 set route_adjustments {}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set routed_slew_limit 0.45
-set clock_balance_max_slew [expr {0.9 * $routed_slew_limit}]
+set clock_balance_max_slew 0.405
 
 # Slew margin on the second global routes and the extracted routes
 # The repair on the second global routes estimates slew as extraction will
