@@ -1,11 +1,16 @@
 Release 1.2
 ===========
 
-Release 1.2 of Kajaani-L0TP is commit 7c254a7: release 1.1 with the top laid out again to take out the repeaters that serve nothing. The
-top's layout is the one that ``make`` builds from commit 404fd5c (nothing that it is built from changed after it). All four
-configurations reach ``SIGNOFF PASS`` and every project check passes in ``make signoff`` from a clone of commit 4c15b8d
-(*Sign-off from a fresh clone*), and ``signoff run --release`` then passed on each of the four (31, 31, 29, 30 passed). Every target of the release is met but one: the clock skew through both levels is 0.420 ns
-against the aim of 0.4 ns.
+Release 1.2 of Kajaani-L0TP is the commit that adds this paragraph: release 1.1 with the top laid out again to take out the repeaters that serve
+nothing, and with its clock balanced on the global routes. The top's layout is the one that ``make`` builds from commit
+0ae6ea6; commit a102883 writes one setting as a number of the same value, and the layout it builds is the same. In
+``make signoff`` from a clone of commit 556166a all four configurations reach ``SIGNOFF PASS`` and every project check passes
+but the top's floorplan check, which could not read that setting before a102883 (*Sign-off from a fresh clone*).
+``signoff run --release`` was not run on this layout. Every target of the release is met.
+
+A first record of release 1.2, commit 7c254a7 (the top's layout of commit 404fd5c), met every target but one: the clock skew
+through both levels was 0.420 ns against the aim of 0.4 ns. That commit stays buildable, and the record *Top level: repeaters
+and area recovery* keeps its figures.
 
 Release 1.1 (commit b31760e) and release 1.0 (commit 0dece60) stay as they were, with their own notes, and build from their
 commits.
@@ -29,6 +34,18 @@ causes, each fixed in the flow:
   kept 30% of the slew limit in hand on estimates that already follow the extraction rules. Repair repeaters now start at
   size 4, and that margin is 20%.
 
+Routed, each clock strip's registers came later than the tree builder had priced them, by a different amount in each strip
+(*Top level: clock balance*): 0.05 ns in the ingress strip, 0.29 ns in the builder channel's deep tree. The route stage now
+balances the clock on its second global routes, timed with the extraction rules, where the strips' means came within 0.05 ns
+of the extracted detailed routes. It sizes the top cell of each branch where a strip's tree splits, then each strip's tap and
+a cell ahead of each partition's clock pin cell, to meet the latest branch and the latest group (``balance_clock_groups`` in
+``flow/l0tp_top/repair.tcl``). Because the later strips then launch into the builder channel and lose about 0.3 ns of setup
+between the global and the detailed routes, the repairs on the global and the extracted routes aim at 0.25 ns of setup, and
+the repair on the extracted routes, which reads the fast corner on the slow corner's rules, at 0.15 ns of hold. While the
+detailed routes are made, an obstruction on mcon stands over the contact inside each set flip-flop's ``SET_B`` pin, which the
+kit's LEF leaves out and beside which the router had put a contact of its own (two ct.1_b markers). The top's sign-off
+configurations also hold the top's clock skew to 0.4 ns as a goal.
+
 The repeater spacing at the slow corner is derived in *Top-level floorplan*, section *Repeaters*, and two scripts were added:
 ``scripts/repeater_spacing.py`` (the spacing from the extraction rules and the slow Liberty) and ``scripts/repeaters.py``
 (``make l0tp_top-repeaters``: the top's repeaters by net group and region against what their spans need, and their
@@ -42,59 +59,66 @@ Figures
 -------
 
 Release 1.2's top figures come from the whole sign-off run of its layout with ``--record`` and from the project's checks on
-that run's extraction; release 1.1's from its release note. The partition's figures are release 1.1's, since its layouts are
-the same.
+that run's extraction; the first record's from its own runs; release 1.1's from its release note. The partition's figures are
+release 1.1's, since its layouts are the same.
 
-.. list-table:: The top, release 1.1 against release 1.2
+.. list-table:: The top, release 1.1, the first record of release 1.2 and release 1.2
    :header-rows: 1
 
    * - Target of release 1.2
      - Release 1.1
+     - First record (7c254a7)
      - Release 1.2
    * - Placed cells at the top, at most 42,000
      - 53,080
-     - 41,989 (99,529 with the partitions)
+     - 41,989
+     - 41,545 (99,085 with the partitions)
    * - The top's own power on the sustained workload, typical corner (estimate), no higher than release 1.1's
      - 61.09 mW
-     - 60.71 mW (clock 20.64, sequential 34.42, combinational 5.64)
+     - 60.71 mW
+     - 60.63 mW (clock 20.69, sequential 34.42, combinational 5.52)
    * - Setup slack, sign-off and flat, at least +0.20 ns
      - +0.261 / +0.258 ns
      - +0.269 / +0.269 ns
+     - +0.232 / +0.217 ns
    * - Hold slack, sign-off and flat, at least +0.10 ns
      - +0.131 / +0.131 ns
      - +0.118 / +0.118 ns
+     - +0.145 / +0.145 ns
    * - Clock latest arrival through both levels, at most 6.7 ns
      - 6.573 ns
      - 6.183 ns
+     - 6.259 ns
    * - Clock skew through both levels, at most 0.4 ns
      - 0.301 ns
      - 0.420 ns, missed
-   * - Every partition port group at least 0.15 ns inside its budget, all four places
+     - 0.310 ns (0.285 ns at the top's registers, sign-off)
+   * - Every partition port group at least 0.15 ns inside its budget (max side), all four places
      - closest ``cand_data``, 0.205 ns
      - closest ``scan_out`` (shift), 0.158 ns
+     - closest ``scan_out`` (shift), 0.198 ns
    * - Router violations
+     - 0
      - 0
      - 0
    * - IR drop within its share (2.0% at the top)
      - 0.274%
      - 0.274%
+     - 0.274%
 
 The ECO partition is release 1.1's (setup +0.703 ns, hold +0.107 ns, 4.83% of its cells changed), and the top around it is
-release 1.2's layout. ``l0tp_top_eco`` reaches ``SIGNOFF PASS`` (30 passed) with setup +0.269 ns and hold +0.118 ns, and the
-ECO's flat checks pass with the ECO partition in all four places: setup +0.269 ns, hold +0.118 ns, latest clock arrival
-6.183 ns, skew 0.420 ns, and ``scan_out`` 13.80 ns against its 14.0 ns budget as the closest port.
+release 1.2's layout. ``l0tp_top_eco`` reaches ``SIGNOFF PASS`` (30 passed) with setup +0.232 ns and hold +0.145 ns, and the
+ECO's flat checks pass with the ECO partition in all four places: setup +0.208 ns, hold +0.145 ns, latest clock arrival
+6.315 ns, skew 0.364 ns, and ``scan_out`` 13.81 ns against its 14.0 ns budget as the closest port.
 
 What stays open
 ---------------
 
-- The clock skew through both levels is 0.420 ns against the release's aim of 0.4 ns, within the design's limit of 0.7 ns.
-  The builder channel's tree holds the partitions' clock pins, whose insertion delay leaves it no skew to balance its
-  registers by. Moving the pins to the trunk brought the top's registers within 0.21 ns but moved the partitions' registers
-  apart; a delay at each partition pin chosen from its registers' arrival was not laid out (*Top level: repeaters and area
-  recovery*, section *Clock skew*).
-- Read on the min side, the closest partition port is ``rst_n`` at the fast corner, 0.099 ns above its bound of zero
-  (release 1.1: ``cand_data`` at 0.118 ns).
-- 6,653 repeaters stay above what the spans need, most of them in the slew repair's trees; no placement plan for the builder
-  and resolver was laid out.
+- Read on the min side, the closest partition port is ``rst_n`` at the fast corner, 0.037 ns above its bound of zero (first
+  record: 0.099 ns, release 1.1: ``cand_data`` at 0.118 ns). The release's 0.15 ns was read as the max side.
+- The repeaters above what the spans need were counted on the first record's layout (6,653, most of them in the slew
+  repair's trees) and not counted again on this one; no placement plan for the builder and resolver was laid out.
+- The clock balance chooses among four cell sizes, so a group can stay up to about 0.1 ns from its target; a cell ahead of a
+  branch, as the partitions get, was not tried for the strips.
 - What stays open in release 1.1 stays open: met3 of the partition above the aim of 85% of the tracks in 46 bins (*Design
   review* R4-7), 15 idle-looking repeaters of the partition, and no ``[frozen]`` table in the top's ECO configuration.

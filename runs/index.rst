@@ -446,3 +446,13 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 0
      - 41,545 cells; flat clock skew 0.310 ns, latest 6.259 ns; own power 60.63 mW
+   * - ``make signoff`` from a clone of 556166a, the balanced top (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - all four configurations PASS (29, 31, 30, 31 passed); every check passes but the top's floorplan check, which could not
+       read one settings line (fixed in a102883, then 18 of 18 on the same placement); 66 min
+     - +0.217 (flat)
+     - 0
+     - +0.145 (flat)
+     - 0
+     - 0
+     - 41,545 cells at the top; flat skew 0.310 ns

@@ -1,6 +1,54 @@
 Sign-off from a fresh clone
 ===========================
 
+Clone of 556166a (release 1.2, clock balanced)
+----------------------------------------------
+
+A clone of commit 0ae6ea6 was made with ``build/`` a link to an empty folder, and ``make mask_eval-gds l0tp_top-gds
+eco-l0tp_top-gds`` built both levels and the ECO from synthesis to GDS in it (7 min), while the working tree's sign-off run of
+the top went on beside it. Its final DEF files of the top and the partition were the same, byte for byte, as the working
+tree's. The clone was then brought to commit 556166a, which changes only documents and ``runs/signoff.csv``, and ``make
+signoff`` ran in it with no other sign-off run on the machine. It ended after 65 minutes 48 seconds with exit code 2, and ``build/signoff/verdicts.txt`` read::
+
+  mask_eval: SIGNOFF PASS
+  l0tp_top: SIGNOFF PASS
+  mask_eval_eco: SIGNOFF PASS
+  l0tp_top_eco: SIGNOFF PASS
+  mask_eval-check-floorplan: pass
+  l0tp_top-check-floorplan: FAIL
+  check-flat-timing: pass
+  check-clock-tree: pass
+  check-port-budgets: pass
+  check-layers: pass
+  check-ir-split: pass
+  check-xprop: pass
+  check-scan-shift: pass
+  check-equiv: pass
+  unit: pass
+  check-abstract-release: pass
+  eco-unit: pass
+  eco-views: pass
+  eco-changes: pass
+  eco-check-equiv: pass
+  eco-check-scan-shift: pass
+  eco-checks-flat: pass
+
+All four whole runs passed, their record checks within 2% of ``runs/signoff.csv``, the goals of release 1.2 among them::
+
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS mask_eval_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's floorplan check failed as it must on a line it
+cannot read::
+
+  FAIL run: the check cannot run: settings line not understood: set clock_balance_max_slew [expr 0.9 * $routed_slew_limit ]
+
+Commit a102883 writes that setting as the number 0.405. In the working tree the placement built with it was the same, byte for
+byte, and ``make l0tp_top-check-floorplan`` passed (18 passed, 0 failed). No whole fresh-clone run was made after the fix, and
+``signoff run --release`` was not run on this layout.
+
 Clone of 4c15b8d (release 1.2)
 ------------------------------
 
