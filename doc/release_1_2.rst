@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 of Kajaani-L0TP is the commit that adds this paragraph: release 1.1 with the top laid out again to take out the repeaters that serve
+Release 1.2 of Kajaani-L0TP is commit f541f8f: release 1.1 with the top laid out again to take out the repeaters that serve
 nothing, and with its clock balanced on the global routes. The top's layout is the one that ``make`` builds from commit
 0ae6ea6; commit a102883 writes one setting as a number of the same value, and the layout it builds is the same. In
 ``make signoff`` from a clone of commit 556166a all four configurations reach ``SIGNOFF PASS`` and every project check passes
