@@ -12,6 +12,7 @@ from port_budgets import DELAY, FALSE_PATH, PERIOD, UNCERTAINTY, port_regex
 
 TOKEN = re.compile(r'(\s+|\\\n|/\*.*?\*/)|("(?:[^"\\]|\\.)*")|([{}();:])|([^\s{}();:"\\]+)', re.S)
 SETUP_TYPES = {"setup_rising", "recovery_rising"}
+HOLD_TYPES = {"hold_rising", "removal_rising"}
 KEPT_TYPES = {"hold_rising", "removal_rising", "combinational", "combinational_rise", "combinational_fall",
               "rising_edge", "falling_edge", "min_pulse_width", "minimum_period", "min_clock_tree_path",
               "max_clock_tree_path"}
@@ -148,8 +149,9 @@ def read_top_clock(sdc):
     return clock[("period", CORE_CLOCK)], clock[("setup", CORE_CLOCK)]
 
 
-def read_budgets(sdc, direction):
-    """Max port delays of one direction in the partition's SDC, one entry per port pattern, and its false paths."""
+def read_budgets(sdc, direction, bound="max"):
+    """Max or min port delays of one direction in the partition's SDC, one entry per port pattern, and its false
+    paths."""
     budgets, false_paths = [], []
     for path in sdc_files(sdc):
         for number_, line in enumerate(path.read_text().splitlines(), 1):
@@ -159,7 +161,7 @@ def read_budgets(sdc, direction):
                 match = DELAY.fullmatch(code)
                 if not match:
                     raise CannotRun(f"{where}: port delay not understood: {line.strip()}")
-                if match.group(1) == direction and match.group(2) == "max":
+                if match.group(1) == direction and match.group(2) == bound:
                     for pattern in match.group(4).strip("{}").split():
                         budgets.append((pattern, port_regex(pattern), float(match.group(3)), where))
             elif re.match(r"\s*set_false_path\b", code):
@@ -169,7 +171,7 @@ def read_budgets(sdc, direction):
                 if (match.group(1) == "from") == (direction == "input"):
                     false_paths.extend(port_regex(pattern) for pattern in match.group(2).strip("{}").split())
     if not budgets:
-        raise CannotRun(f"{sdc} budgets no {direction}")
+        raise CannotRun(f"{sdc} budgets no {direction} on the {bound} side")
     return budgets, false_paths
 
 
@@ -216,12 +218,12 @@ def cell_pins(library, path):
     return libraries[0], cells[0], pins
 
 
-def setup_arcs(pin, clock_pin, path):
-    """Setup and recovery arcs of an input pin. Every other arc must be of a kind that is kept as it is."""
+def constraint_arcs(pin, clock_pin, path, edited, kept):
+    """Constraint arcs of the edited kinds of an input pin. Every other arc must be of a kind that is kept as it is."""
     arcs = []
     for timing in (child for child in pin.children if child.kind == "timing"):
         kind = timing.attributes.get("timing_type", "combinational")
-        if kind in SETUP_TYPES:
+        if kind in edited:
             if timing.attributes.get("related_pin") != clock_pin:
                 raise CannotRun(f"{path}: {timing.where()} {kind} is related to "
                                 f"{timing.attributes.get('related_pin')}, not {clock_pin}")
@@ -233,9 +235,19 @@ def setup_arcs(pin, clock_pin, path):
                 if not table.tables.get("values"):
                     raise CannotRun(f"{path}: {table.where()} has no values")
             arcs.append((timing, tables))
-        elif kind not in KEPT_TYPES:
+        elif kind not in kept:
             raise CannotRun(f"{path}: {timing.where()} has the arc type {kind}, which the budgets do not cover")
     return arcs
+
+
+def setup_arcs(pin, clock_pin, path):
+    """Setup and recovery arcs of an input pin."""
+    return constraint_arcs(pin, clock_pin, path, SETUP_TYPES, KEPT_TYPES)
+
+
+def hold_arcs(pin, clock_pin, path):
+    """Hold and removal arcs of an input pin."""
+    return constraint_arcs(pin, clock_pin, path, HOLD_TYPES, (KEPT_TYPES - HOLD_TYPES) | SETUP_TYPES)
 
 
 def output_arcs(pin, clock_pin, path):
@@ -259,13 +271,17 @@ def output_arcs(pin, clock_pin, path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("liberty", type=Path, help="the partition's timing view of the slow corner")
+    parser.add_argument("liberty", type=Path, help="the partition's timing view of the corner")
     parser.add_argument("--insertion", required=True, type=Path, help="mean clock insertion of the partition")
     parser.add_argument("--partition-sdc", default="constraints/mask_eval.func.sdc")
     parser.add_argument("--top-sdc", default="constraints/l0tp_top.func.sdc")
     parser.add_argument("--corner", default="ss_100C_1v60")
     parser.add_argument("--keep", action="append", default=[], metavar="PORTS",
                         help="SDC port pattern whose arcs stay as they are (repeatable)")
+    parser.add_argument("--hold", action="store_true",
+                        help="raise the inputs' hold times to their min budgets, in place of setup and clock to output")
+    parser.add_argument("--hold-extra", type=float, default=0.0, metavar="NS",
+                        help="added to each input's min budget on the hold side")
     parser.add_argument("-o", "--output", required=True, type=Path)
     args = parser.parse_args()
     kept = [port_regex(pattern) for pattern in args.keep]
@@ -294,15 +310,25 @@ def main():
 
         # An input's setup time leaves the top its budget before the pin, and
         # an output's clock-to-output delay leaves it its budget after the pin,
-        # both counted from the mean clock arrival at the flip-flops
-        sides = {
-            "input": (setup_arcs, lambda budget: period - uncertainty - budget - insertion, "setup"),
-            "output": (output_arcs, lambda budget: period - uncertainty - budget + insertion, "clock to output"),
-        }
+        # both counted from the mean clock arrival at the flip-flops. On the
+        # hold side an input's hold time keeps its earliest change at least
+        # its min budget after that arrival.
+        if args.hold:
+            if args.hold_extra < 0.0:
+                raise CannotRun(f"--hold-extra {args.hold_extra} is negative")
+            print(f"budget_view: hold side, {args.hold_extra} ns added to each min budget")
+            sides = {"input": (hold_arcs, lambda budget: insertion + budget + args.hold_extra, "hold")}
+            bound = "min"
+        else:
+            sides = {
+                "input": (setup_arcs, lambda budget: period - uncertainty - budget - insertion, "setup"),
+                "output": (output_arcs, lambda budget: period - uncertainty - budget + insertion, "clock to output"),
+            }
+            bound = "max"
         edits = []
         targets = {}
         for side, (arcs_of, target_of, what) in sides.items():
-            budgets, false_paths = read_budgets(args.partition_sdc, side)
+            budgets, false_paths = read_budgets(args.partition_sdc, side, bound)
             print(f"budget_view: {len(budgets)} {side} budgets from {args.partition_sdc}, raising {what}")
 
             # Every port that the SDC budgets must be a pin of the view
@@ -377,8 +403,12 @@ def main():
         pieces.append(text[position:])
         budgeted = "".join(pieces)
         first, rest = budgeted.split("\n", 1)
-        budgeted = (f"{first}\n/* Setup of the budgeted inputs and clock-to-output delay of the budgeted outputs raised "
-                    f"to the partition's port budgets, for the top's repairs only. */\n{rest}")
+        if args.hold:
+            what = f"Hold of the budgeted inputs raised to the partition's min port budgets and {args.hold_extra} ns"
+        else:
+            what = ("Setup of the budgeted inputs and clock-to-output delay of the budgeted outputs raised "
+                    "to the partition's port budgets")
+        budgeted = f"{first}\n/* {what}, for the top's repairs only. */\n{rest}"
 
         # Read the copy back and check its pins and raised arcs
         _, _, written = cell_pins(parse_liberty(budgeted, args.output), args.output)

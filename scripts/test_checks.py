@@ -331,6 +331,23 @@ def test_budget_view_fails_an_unread_table(tmp_path):
     assert code == 1 and "are not numbers" in text, text
 
 
+def test_budget_view_raises_hold_to_the_min_budget(tmp_path):
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path), "--hold", "--hold-extra", "0.05")
+    assert code == 0, text
+    written = (tmp_path / "out" / "part_ss_100C_1v60.lib").read_text()
+    # cand_start: 1.5 + 0.0 + 0.05 = 1.55 in place of 0.5; its setup and the output stay as they are
+    assert 'values("1.55");' in written and 'values("0.5");' not in written
+    assert 'values("1.0,5.0",\\\n "0.5,4.0");' in written and 'values("2.5");' in written
+    assert "Hold of the budgeted inputs" in written
+    assert "no hold arc: 2 pins (cand_data[*])" in text and "no budget in the SDC: 1 pins (rst_n)" in text
+
+
+def test_budget_view_fails_a_negative_hold_extra(tmp_path):
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path), "--hold", "--hold-extra", "-0.1")
+    assert code == 1 and "is negative" in text, text
+    assert not (tmp_path / "out" / "part_ss_100C_1v60.lib").exists()
+
+
 def test_budget_view_fails_an_arc_that_the_budgets_do_not_cover(tmp_path):
     code, text = run("budget_view.py", *budget_view_inputs(tmp_path, setup_kind="setup_falling"))
     assert code == 1 and "setup_falling, which the budgets do not cover" in text, text

@@ -3,7 +3,7 @@
 source flow/l0tp_top/views.tcl
 read_liberty $cell_lib($fast_corner)
 read_liberty $::env(MASK_EVAL_FAST_LIB)
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_port_hold.odb
 
 # Time both modes at the slow and the fast corner
 set memory_library [[lindex [get_libs *sram*] 0] name]
