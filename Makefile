@@ -44,9 +44,11 @@ l0tp_top_ENV := NETLIST=$(BUILD)/l0tp_top/synth/l0tp_top.v MASK_EVAL_LEF=$(MASK_
 # in which each input's setup time leaves the top exactly its port budget.
 # The other stages, the hand-off, sign-off and every check take the real one.
 MASK_EVAL_BUDGETED_LIB := $(BUILD)/mask_eval/budget/mask_eval_$(SLOW_CORNER).lib
-l0tp_top_BUDGETED_STAGES := place cts route port_hold
+# The stage on the routed layout that keeps the inputs' min budgets takes
+# the hold-budgeted views of both corners (see below).
+l0tp_top_BUDGETED_STAGES := place cts route
 l0tp_top_stage_env = MASK_EVAL_LIB=$(if $(filter $(1),$(l0tp_top_BUDGETED_STAGES)),$(MASK_EVAL_BUDGETED_LIB),$(MASK_EVAL_LIB)) \
-  $(if $(filter $(1),port_hold),MASK_EVAL_FAST_LIB=$(MASK_EVAL_HOLD_BUDGETED_LIB))
+  $(if $(filter $(1),port_hold),MASK_EVAL_LIB=$(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB) MASK_EVAL_FAST_LIB=$(MASK_EVAL_HOLD_BUDGETED_LIB))
 
 # Synthesis of a level
 define synth_rules
@@ -223,34 +225,46 @@ $(MASK_EVAL_INSERTION) $(MASK_EVAL_BUDGETED_LIB) &: $(BUILD)/mask_eval/budget.st
 mask_eval-budget-view: $(MASK_EVAL_BUDGETED_LIB)
 .PHONY: mask_eval-budget-view
 
-# Hold-budgeted fast view of the partition
+# Hold-budgeted views of the partition
 # Each input's hold time is raised so that the input changes no earlier than
 # its min budget plus HOLD_BUDGET_EXTRA after the mean clock arrival at the
-# flip-flops, timed at the fast corner. The top's stage on the routed layout
-# that reads it repairs hold with a margin of 0.10 ns, so the inputs aim at
-# 0.20 ns above their min budgets: the release's 0.15 ns and 0.05 ns for the
-# routes of the new cells.
+# flip-flops, in the fast view and in a copy of the budgeted slow view. The
+# top's stage on the routed layout that reads them repairs hold with a margin
+# of 0.10 ns, so the inputs aim at 0.20 ns above their min budgets: the
+# release's 0.15 ns and 0.05 ns for the routes of the new cells. The min
+# budgets come from the shift mode's SDC, which times every input; the
+# functional one makes scan_in a false path, and the views, written with it,
+# give scan_in no arc, so both copies add a hold arc to it (HOLD_BUDGET_ADD).
+# The slow copy carries it too because a timing session takes a corner's
+# arcs only where the first library read has them.
 MASK_EVAL_FAST_INSERTION := $(BUILD)/mask_eval/budget/clock_insertion_$(FAST_CORNER).tsv
-MASK_EVAL_HOLD_BUDGETED_LIB := $(BUILD)/mask_eval/budget/mask_eval_$(FAST_CORNER).lib
+MASK_EVAL_HOLD_BUDGETED_LIB := $(BUILD)/mask_eval/budget/hold/mask_eval_$(FAST_CORNER).lib
+MASK_EVAL_HOLD_BUDGETED_SLOW_LIB := $(BUILD)/mask_eval/budget/hold/mask_eval_$(SLOW_CORNER).lib
 HOLD_BUDGET_EXTRA := 0.10
+HOLD_BUDGET_SDC := constraints/mask_eval.shift.sdc
+HOLD_BUDGET_ADD := scan_in
+hold_budget_options = --hold --hold-extra $(HOLD_BUDGET_EXTRA) $(foreach ports,$(HOLD_BUDGET_ADD),--add-hold '$(ports)') \
+  --partition-sdc $(HOLD_BUDGET_SDC) --top-sdc constraints/l0tp_top.func.sdc
 
-$(BUILD)/mask_eval/hold_budget.stamp: $(mask_eval_VIEWS) FORCE
-	@$(STAMP) $@ $(BUILD)/mask_eval/$(mask_eval_VIEWS_FROM).odb $(MASK_EVAL_FAST_LIB) \
-	  $(BUILD)/mask_eval/views/mask_eval_$(FAST_CORNER).spef flow/mask_eval/clock_insertion.tcl flow/common/platform.tcl \
-	  tools/pnr_hooks.tcl scripts/budget_view.py scripts/port_budgets.py scripts/clock_tree.py scripts/flat_figures.py \
-	  $(mask_eval_SDC) $(l0tp_top_SDC) --text "$(pnr_version) extra $(HOLD_BUDGET_EXTRA)"
+$(BUILD)/mask_eval/hold_budget.stamp: $(mask_eval_VIEWS) $(MASK_EVAL_BUDGETED_LIB) FORCE
+	@$(STAMP) $@ $(BUILD)/mask_eval/$(mask_eval_VIEWS_FROM).odb $(MASK_EVAL_FAST_LIB) $(MASK_EVAL_BUDGETED_LIB) \
+	  $(MASK_EVAL_INSERTION) $(BUILD)/mask_eval/views/mask_eval_$(FAST_CORNER).spef flow/mask_eval/clock_insertion.tcl \
+	  flow/common/platform.tcl tools/pnr_hooks.tcl scripts/budget_view.py scripts/port_budgets.py scripts/clock_tree.py \
+	  scripts/flat_figures.py $(mask_eval_SDC) $(l0tp_top_SDC) --text "$(pnr_version) $(hold_budget_options)"
 
-$(MASK_EVAL_FAST_INSERTION) $(MASK_EVAL_HOLD_BUDGETED_LIB) &: $(BUILD)/mask_eval/hold_budget.stamp
-	@mkdir -p $(BUILD)/mask_eval/budget $(BUILD)/mask_eval/logs
+$(MASK_EVAL_FAST_INSERTION) $(MASK_EVAL_HOLD_BUDGETED_LIB) $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB) &: \
+  $(BUILD)/mask_eval/hold_budget.stamp
+	@mkdir -p $(BUILD)/mask_eval/budget/hold $(BUILD)/mask_eval/logs
 	BUILD_DIR=$(BUILD)/mask_eval VIEWS_FROM=$(mask_eval_VIEWS_FROM) VIEW_CORNER=$(FAST_CORNER) \
 	INSERTION_OUT=$(MASK_EVAL_FAST_INSERTION) \
 	$(call place_and_route,flow/mask_eval/clock_insertion.tcl,$(BUILD)/mask_eval/logs/clock_insertion_fast.log)
 	@grep '^clock_insertion: ' $(BUILD)/mask_eval/logs/clock_insertion_fast.log
 	$(PYTHON) scripts/budget_view.py $(MASK_EVAL_FAST_LIB) --insertion $(MASK_EVAL_FAST_INSERTION) --corner $(FAST_CORNER) \
-	  --hold --hold-extra $(HOLD_BUDGET_EXTRA) \
-	  --partition-sdc constraints/mask_eval.func.sdc --top-sdc constraints/l0tp_top.func.sdc -o $(MASK_EVAL_HOLD_BUDGETED_LIB)
+	  $(hold_budget_options) -o $(MASK_EVAL_HOLD_BUDGETED_LIB)
+	$(PYTHON) scripts/budget_view.py $(MASK_EVAL_BUDGETED_LIB) --insertion $(MASK_EVAL_INSERTION) --corner $(SLOW_CORNER) \
+	  $(hold_budget_options) -o $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB)
 
-mask_eval-hold-budget-view: $(MASK_EVAL_HOLD_BUDGETED_LIB)
+mask_eval-hold-budget-view: $(MASK_EVAL_HOLD_BUDGETED_LIB) $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB)
 .PHONY: mask_eval-hold-budget-view
 
 TOP_INPUTS := flow/l0tp_top/views.tcl flow/l0tp_top/repair.tcl $(l0tp_top_NEEDS)
@@ -263,12 +277,12 @@ TOP_TIMED_INPUTS := $(TOP_INPUTS) $(MASK_EVAL_FAST_LIB) $(l0tp_top_SDC)
 $(eval $(call stage_rules,l0tp_top,cts,5_cts,$(BUILD)/l0tp_top/4_place.odb,$(TOP_TIMED_INPUTS) $(MASK_EVAL_BUDGETED_LIB)))
 $(eval $(call stage_rules,l0tp_top,route,6_route,$(BUILD)/l0tp_top/5_cts.odb,$(TOP_TIMED_INPUTS) $(MASK_EVAL_BUDGETED_LIB)))
 $(eval $(call stage_rules,l0tp_top,port_hold,6_port_hold,$(BUILD)/l0tp_top/6_route.odb,\
-  $(TOP_TIMED_INPUTS) $(MASK_EVAL_BUDGETED_LIB) $(MASK_EVAL_HOLD_BUDGETED_LIB)))
+  $(TOP_TIMED_INPUTS) $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB) $(MASK_EVAL_HOLD_BUDGETED_LIB)))
 $(eval $(call stage_rules,l0tp_top,final,7_final,$(BUILD)/l0tp_top/6_port_hold.odb,$(TOP_TIMED_INPUTS)))
 
 # Make the budgeted view before the stages that read it
-$(foreach stage,4_place 5_cts 6_route 6_port_hold,$(BUILD)/l0tp_top/$(stage).stamp): $(MASK_EVAL_BUDGETED_LIB)
-$(BUILD)/l0tp_top/6_port_hold.stamp: $(MASK_EVAL_HOLD_BUDGETED_LIB)
+$(foreach stage,4_place 5_cts 6_route,$(BUILD)/l0tp_top/$(stage).stamp): $(MASK_EVAL_BUDGETED_LIB)
+$(BUILD)/l0tp_top/6_port_hold.stamp: $(MASK_EVAL_HOLD_BUDGETED_LIB) $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB)
 
 # Top GDS: the final layout with the kit's cells, the memories and the
 # partition, whose pin shapes are drawn on their metal layers

@@ -29,6 +29,7 @@ class Group:
         self.children = []
         self.attributes = {}
         self.tables = {}
+        self.end = None
 
     def where(self):
         names = []
@@ -74,6 +75,7 @@ def parse_liberty(text, path):
         if kind == "}":
             if group is root:
                 fail(index, "unmatched }")
+            group.end = items[index][2]
             group = group.parent
             index += 1
             continue
@@ -282,9 +284,13 @@ def main():
                         help="raise the inputs' hold times to their min budgets, in place of setup and clock to output")
     parser.add_argument("--hold-extra", type=float, default=0.0, metavar="NS",
                         help="added to each input's min budget on the hold side")
+    parser.add_argument("--add-hold", action="append", default=[], metavar="PORTS",
+                        help="SDC port pattern of inputs that get a hold arc at their target where the view has none "
+                             "(with --hold; repeatable)")
     parser.add_argument("-o", "--output", required=True, type=Path)
     args = parser.parse_args()
     kept = [port_regex(pattern) for pattern in args.keep]
+    added = [port_regex(pattern) for pattern in args.add_hold]
 
     try:
         if not args.liberty.is_file():
@@ -302,6 +308,11 @@ def main():
         for pattern, regex in zip(args.keep, kept):
             if not any(regex.match(name) for name in pins):
                 raise CannotRun(f"--keep {pattern} matches no pin of {args.liberty}")
+        if args.add_hold and not args.hold:
+            raise CannotRun("--add-hold needs --hold")
+        for pattern, regex in zip(args.add_hold, added):
+            if not any(regex.match(name) and direction == "input" for name, (_, direction, _) in pins.items()):
+                raise CannotRun(f"--add-hold {pattern} matches no input pin of {args.liberty}")
 
         period, uncertainty = read_top_clock(args.top_sdc)
         insertion, flops = read_insertion(args.insertion, args.corner)
@@ -340,6 +351,7 @@ def main():
 
             rows = {}
             notes = {}
+            added_pins = []
             for name, pin in sorted(ports.items()):
                 matches = [(pattern, value) for pattern, regex, value, _ in budgets if regex.match(name)]
                 if not matches:
@@ -356,6 +368,22 @@ def main():
                 row = rows.setdefault(pattern, {"budget": budget, "pins": 0, "timed": 0, "raised": 0, "entries": 0,
                                                 "largest": 0.0, "lowest": None})
                 row["pins"] += 1
+                if not arcs and any(regex.match(name) for regex in added):
+                    # A hold arc of a constant table at the target, before the
+                    # pin's closing brace
+                    target = target_of(budget)
+                    value = shown(target)
+                    arc = (f'  timing() {{\n        related_pin : "{CORE_CLOCK}";\n        timing_type : hold_rising;\n'
+                           f'        rise_constraint(scalar) {{\n          values("{value}");\n        }}\n'
+                           f'        fall_constraint(scalar) {{\n          values("{value}");\n        }}\n      }}\n    ')
+                    edits.append((pin.end, pin.end, arc))
+                    row["timed"] += 1
+                    row["raised"] += 1
+                    row["entries"] += 2
+                    row["target"] = target
+                    targets[(side, name)] = target
+                    added_pins.append(name)
+                    continue
                 if not arcs:
                     notes.setdefault(f"no {what} arc", []).append(name)
                     continue
@@ -390,6 +418,8 @@ def main():
             for note, names in sorted(notes.items()):
                 groups = sorted({re.sub(r"\[\d+\]$", "[*]", name) for name in names})
                 print(f"  note: left as they are, {note}: {len(names)} pins ({', '.join(groups)})")
+            if added_pins:
+                print(f"  note: hold arc added by --add-hold: {len(added_pins)} pins ({', '.join(added_pins)})")
         if not edits:
             print("  note: every arc already leaves the top its budget, so the copy equals the real view")
 
@@ -415,7 +445,10 @@ def main():
         if sorted(written) != sorted(pins):
             raise CannotRun(f"{args.output}: the pins differ from those of {args.liberty}")
         for (side, name), target in targets.items():
-            for timing, tables in sides[side][0](written[name][0], CORE_CLOCK, args.output):
+            arcs = sides[side][0](written[name][0], CORE_CLOCK, args.output)
+            if not arcs:
+                raise CannotRun(f"{args.output}: {name} has no {side} arc after the edits")
+            for timing, tables in arcs:
                 for table in tables:
                     for item in table.tables["values"]:
                         if min(numbers(item, f"{args.output}: {table.where()}")) < round(target, 5) - 1e-9:

@@ -348,6 +348,23 @@ def test_budget_view_fails_a_negative_hold_extra(tmp_path):
     assert not (tmp_path / "out" / "part_ss_100C_1v60.lib").exists()
 
 
+def test_budget_view_adds_a_hold_arc_where_told(tmp_path):
+    inputs = budget_view_inputs(tmp_path, line="set_input_delay {*}$outside -min 0.0 [get_ports rst_n]")
+    code, text = run("budget_view.py", *inputs, "--hold", "--hold-extra", "0.05", "--add-hold", "rst_n")
+    assert code == 0, text
+    written = (tmp_path / "out" / "part_ss_100C_1v60.lib").read_text()
+    pin = written.split('pin("rst_n")', 1)[1].split('pin("mask_valid")', 1)[0]
+    assert "timing_type : hold_rising;" in pin and pin.count('values("1.55");') == 2, pin
+    assert "hold arc added by --add-hold: 1 pins (rst_n)" in text
+
+
+def test_budget_view_fails_an_added_arc_without_hold(tmp_path):
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path), "--add-hold", "rst_n")
+    assert code == 1 and "--add-hold needs --hold" in text, text
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path), "--hold", "--add-hold", "scan_in")
+    assert code == 1 and "--add-hold scan_in matches no input pin" in text, text
+
+
 def test_budget_view_fails_an_arc_that_the_budgets_do_not_cover(tmp_path):
     code, text = run("budget_view.py", *budget_view_inputs(tmp_path, setup_kind="setup_falling"))
     assert code == 1 and "setup_falling, which the budgets do not cover" in text, text
