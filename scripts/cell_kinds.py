@@ -7,8 +7,10 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-STAGES = ("synthesis", "floorplan", "power_grid", "scan", "place", "cts", "route", "final")
-STAGE_TITLES = {"power_grid": "power grid", "cts": "CTS"}
+STAGES = ("synthesis", "floorplan", "power_grid", "scan", "place", "cts", "route", "port_hold", "final")
+STAGE_TITLES = {"power_grid": "power grid", "cts": "CTS", "port_hold": "port hold"}
+# Stages that only some levels have: the top's ECO on its routed layout
+OPTIONAL_STAGES = {"port_hold"}
 CELL_FIELDS = ("stage", "instance", "master", "type", "source", "status", "x", "y", "group", "inputs", "outputs")
 NET_FIELDS = ("stage", "net", "type", "ports", "loads", "span", "routed")
 
@@ -338,7 +340,7 @@ def rst_table(caption, counts, rows, columns, heading, total=True, compact=False
 def report(synthesized, stages, say, compact=False):
     """Write the report through say, and return the list-tables."""
     last = max(stages, key=STAGES.index)
-    present = list(STAGES[1:STAGES.index(last) + 1])
+    present = [stage for stage in STAGES[1:STAGES.index(last) + 1] if stage in stages or stage not in OPTIONAL_STAGES]
     missing = [stage for stage in present if stage not in stages]
     if missing:
         raise CannotRun(f"no table of {', '.join(missing)}, which comes before {last}")
@@ -392,13 +394,14 @@ def report(synthesized, stages, say, compact=False):
     # Cells present, added and removed at each stage
     say()
     say("Cells as placed after each stage (taps, fill, decap and macros aside)")
-    previous = synthesized
+    first = stages[present[0]][0]
+    previous = {name for name in synthesized if name not in first or placed(first[name])}
     for stage in present:
         stage_cells = stages[stage][0]
         counted = {name for name, cell in stage_cells.items() if placed(cell)}
         say(f"  {title(stage):<12} {len(counted):>9,} cells, {len(counted - previous):>7,} added, "
-            f"{len(previous - set(stage_cells)):>7,} removed")
-        previous = set(stage_cells)
+            f"{len(previous - counted):>7,} removed")
+        previous = counted
 
     # Repeaters in series
     say()
