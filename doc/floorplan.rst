@@ -366,6 +366,18 @@ inverters start at size 4. A repair on the detailed routes with plain buffering 
 round the crowded gaps again and broke more limits than they mended. The repair on the extraction that the route stage runs
 routes the changed nets again and undoes a round that made things worse.
 
+A stage on the routed layout (``flow/l0tp_top/port_hold.tcl``) then keeps each partition input at least 0.20 ns above its
+min budget at the fast corner. The partition closed its own hold with every input changing no earlier than its min budget (0 ns)
+after the mean clock arrival at its flip-flops (*Partition port budgets*, section *Budgeted timing view*), but the real fast
+view lets an input change earlier as long as the partition's own paths still hold, so the repairs above never kept that budget,
+and ``rst_n`` reached ``u_mask_eval_3`` only 0.037 ns after that arrival. The stage reads the partition's hold-budgeted
+views, in which each input's hold time stands at its min budget plus 0.10 ns (``scan_in`` included, which the views otherwise
+leave without an arc), extracts the routes with the max and min rules as
+sign-off does, takes out the fill, repairs hold with the top's general margin of 0.10 ns, which every other end already keeps,
+legalizes the new cells alone with every routed cell locked, and routes only their nets, with the same mcon obstructions. It
+then checks the antennas and the routes, fills the rows again and reports each input's hold on that view. The figures of its
+first run stand in *Top level: partition inputs on the min side*.
+
 The final stage writes the database, the DEF and the netlist, extracts the routes in the same way and reports the timing of
 both modes at both corners.
 

@@ -203,7 +203,7 @@ budgets from the partition's SDC and writes the copy to ``build/mask_eval/budget
 it alone. The script fails on a budgeted port that the view lacks, on a table that it cannot read and on an arc of a kind that
 the budgets do not cover.
 
-.. list-table:: Setup times of the budgeted view, slow corner, I = 1.691 ns over 2,896 flip-flops
+.. list-table:: Setup times of the budgeted view, slow corner, I = 1.497 ns over 2,896 flip-flops (partition layout of release 1.1)
    :header-rows: 1
 
    * - Ports
@@ -212,16 +212,16 @@ the budgets do not cover.
      - Lowest entry of the real view (ns)
    * - ``cand_data`` (240 connected bits)
      - 5.5
-     - 2.129
-     - -1.109
+     - 2.323
+     - -1.014
    * - ``cand_start``
      - 3.5
-     - 4.129
-     - 2.085
+     - 4.323
+     - 2.487
    * - ``rst_n``
      - 2.3
-     - 5.329
-     - 3.169
+     - 5.523
+     - 2.515
 
 Every table entry of these pins was below S, so each was raised. ``scan_in`` has a false path in the functional SDC and keeps
 its arcs, and ``scan_en`` and the 16 unconnected ``cand_data`` bits have no setup arc.
@@ -235,20 +235,20 @@ its arcs, and ``scan_en`` and the 16 unconnected ``cand_data`` bits have no setu
      - Lowest entry of the real view (ns)
    * - ``mask_hit``
      - 3.5
-     - 7.511
-     - 2.590
+     - 7.317
+     - 2.370
    * - ``mask_valid``
      - 5.6
-     - 5.411
-     - 2.518
+     - 5.217
+     - 2.303
    * - ``ring_out_data``
      - 4.9
-     - 6.111
-     - 2.707
+     - 5.917
+     - 2.493
    * - ``ring_out_valid``, ``ring_out_last``
      - 6.1
-     - 4.911
-     - 2.591, 2.496
+     - 4.717
+     - 2.318, 2.409
 
 ``scan_out`` has a false path in the functional SDC and keeps its arcs.
 
@@ -257,6 +257,66 @@ tree gives the pin some slew, which makes the partition's flip-flops a few tens 
 takes the early, derated clock arrival at the pin, while the budgets count from the mean. At placement the clocks are ideal, so
 the partition's flip-flops are taken to switch at I after the top's, and the copy is looser than the budget by I until the tree
 is built.
+
+The figures of the two tables are those that ``make mask_eval-budget-view`` printed on the partition's layout of release 1.1
+(the run of commit a8fbdd5); an earlier edition of this section gave those of release 1.0's layout (I = 1.691 ns).
+
+Hold-budgeted views
+-------------------
+
+The min budgets are 0 ns: an input may change no earlier than the mean clock arrival at the partition's flip-flops, which is
+what the partition's own hold repair assumed. The real fast view lets the top drive an input earlier, as long as the
+partition's own paths from the pin still hold, and the top's repairs followed it: on the routed layout of release 1.2 (commit
+f541f8f) ``rst_n`` reached ``u_mask_eval_3`` 0.037 ns after that arrival at the fast corner, ``cand_data`` 0.105 ns and, in
+shift mode, ``scan_in`` 0.119 ns. The top's stage on the routed layout (*Top-level floorplan*, section *Routing*) therefore
+reads copies of the views in which the hold time of every input with a min budget is raised to ``H = I_c + D_min + E``, where
+I_c is the mean clock insertion of the partition at that corner, measured as I is, D_min the min budget and E = 0.10 ns
+(``HOLD_BUDGET_EXTRA`` in the Makefile). That stage repairs hold with a margin of 0.10 ns, so each input aims at 0.20 ns above
+its min budget: the 0.15 ns that the release asks of every port group, and 0.05 ns for the routes of the new cells.
+
+The min budgets are read from the shift mode's SDC, which times every input. The functional SDC makes ``scan_in`` a false
+path, and the views, written with it, carry no arc for that pin, so the copies add a hold arc at H to it
+(``HOLD_BUDGET_ADD``, ``--add-hold`` of the script). The fast copy is the one that counts; the slow copy is made from the
+budgeted slow view because a timing session takes a corner's arcs only where the first library that it read has them (the
+fast view's ``scan_in`` arc alone was passed by, STA-1122), and at the slow corner the inputs keep more than 0.26 ns on this
+side anyway. ``scripts/budget_view.py --hold`` writes both copies to ``build/mask_eval/budget/hold/``, and
+``make mask_eval-hold-budget-view`` builds them alone. Setup arcs, clock-to-output delays and the outputs are those of the view
+copied, and the ``ring_in`` pins are raised too, because no output's min side is raised, so nothing counts twice.
+
+.. list-table:: Hold times of the hold-budgeted fast view, I_c = 0.548 ns over 2,896 flip-flops (partition layout of release 1.1, run of commit b552642)
+   :header-rows: 1
+
+   * - Ports
+     - Min budget (ns)
+     - H (ns)
+     - Lowest entry of the real view (ns)
+   * - ``cand_data`` (240 connected bits)
+     - 0.0
+     - 0.648
+     - -0.306
+   * - ``cand_start``
+     - 0.0
+     - 0.648
+     - -0.301
+   * - ``ring_in_data``
+     - 0.0
+     - 0.648
+     - -0.324
+   * - ``ring_in_last``, ``ring_in_valid``
+     - 0.0
+     - 0.648
+     - -0.075, -0.115
+   * - ``rst_n``
+     - 0.0
+     - 0.648
+     - -0.334
+   * - ``scan_in``
+     - 0.0
+     - 0.648 (arc added)
+     - no arc
+
+``scan_en`` and the 16 unconnected ``cand_data`` bits have no hold arc and get none. The slow copy raises the same pins to
+1.597 ns (I = 1.497 ns).
 
 Drivers and loads
 -----------------

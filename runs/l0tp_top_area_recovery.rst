@@ -189,7 +189,8 @@ Remaining excess
 ----------------
 
 The release 1.2 layout (the flow of commit 404fd5c) holds 9,994 repeaters in series in 5,992 trees, where their spans need
-3,341. The picture ``l0tp_top_repeaters.png`` colours them by net group.
+3,341. The picture ``l0tp_top_repeaters_404fd5c.png`` colours them by net group (``l0tp_top_repeaters.png`` shows the
+release layout, *Top level: partition inputs on the min side*).
 
 .. list-table:: Repeaters of release 1.2 by net group
    :header-rows: 1
@@ -257,7 +258,7 @@ enable (847 repeaters for 7,683 loads, 132 needed) and the core reset (294 for 3
 built of clkbuf_4 to buf_6 with about nine loads each. The candidate trunk holds 1,691 against 653, 6.6 a bit for spans of
 1.5 mm.
 
-.. image:: l0tp_top_repeaters.png
+.. image:: l0tp_top_repeaters_404fd5c.png
    :width: 600
 
 Clock skew

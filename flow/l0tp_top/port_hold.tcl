@@ -2,17 +2,18 @@
 #
 # The partition closed its own hold with each input changing no earlier than
 # its min budget after the mean clock arrival at its flip-flops (the
-# partition's SDC; Partition budgets). The real fast view lets an input
-# change earlier, as long as the partition's own paths still hold, so the
-# top's repairs never kept that budget: rst_n reached u_mask_eval_3 only
+# partition's SDC). The real fast view lets an input change earlier, as
+# long as the partition's own paths still hold, so the top's repairs never
+# kept that budget: rst_n reached u_mask_eval_3 only
 # 0.037 ns after that arrival at the fast corner. This stage reads the
-# fast view whose inputs' hold times are raised to their min budgets plus
-# 0.10 ns (the hold-budgeted view, see the Makefile), repairs hold with the
-# top's general margin of 0.10 ns on the routed layout extracted as sign-off
-# extracts, and so puts delay only where an input comes within 0.20 ns of
-# its budget. Every other cell stays where it stands; the new cells are
-# legalized in the gaps that the fill leaves, and only their nets are
-# routed again.
+# views whose inputs' hold times are raised to their min budgets plus
+# 0.10 ns (the hold-budgeted views, see the Makefile; scan_in gets an arc
+# there), repairs hold with the top's general margin of 0.10 ns on the
+# routed layout extracted as sign-off extracts, and so puts delay only where
+# an input comes within 0.20 ns of its budget. Every other cell stays
+# where it stands; the new cells are legalized in the gaps that the fill
+# leaves, and only their nets are routed again. (Document: Partition port
+# budgets, section Hold-budgeted views.)
 
 source flow/l0tp_top/views.tcl
 source flow/l0tp_top/repair.tcl
