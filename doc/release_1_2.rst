@@ -1,16 +1,17 @@
 Release 1.2
 ===========
 
-Release 1.2 of Kajaani-L0TP is commit f541f8f: release 1.1 with the top laid out again to take out the repeaters that serve
-nothing, and with its clock balanced on the global routes. The top's layout is the one that ``make`` builds from commit
-0ae6ea6; commit a102883 writes one setting as a number of the same value, and the layout it builds is the same. In
-``make signoff`` from a clone of commit 556166a all four configurations reach ``SIGNOFF PASS`` and every project check passes
-but the top's floorplan check, which could not read that setting before a102883 (*Sign-off from a fresh clone*).
-``signoff run --release`` was not run on this layout. Every target of the release is met.
+Release 1.2 of Kajaani-L0TP is release 1.1 with the top laid out again to take out the repeaters that
+serve nothing, with its clock balanced on the global routes, and with a stage on the routed layout that holds the partitions'
+inputs above their min budgets. The top's layout is the one that ``make`` builds from commit b552642; the commits after it
+change documents, comments and the placed-cell report only. In ``make signoff`` from a clone of commit f407015 all four configurations reach ``SIGNOFF PASS`` and every project check passes (*Sign-off from a fresh clone*); ``signoff run --release`` has not yet run on this layout. Every target of the release is met.
 
-A first record of release 1.2, commit 7c254a7 (the top's layout of commit 404fd5c), met every target but one: the clock skew
-through both levels was 0.420 ns against the aim of 0.4 ns. That commit stays buildable, and the record *Top level: repeaters
-and area recovery* keeps its figures.
+Two earlier records of release 1.2 stay buildable from their commits. The first, commit 7c254a7 (the top's layout of commit
+404fd5c), met every target but the clock skew through both levels (0.420 ns against 0.4 ns); the record *Top level: repeaters
+and area recovery* keeps its figures. The second, commit f541f8f (the layout of commit 0ae6ea6), met them on the max side of
+the partition budgets, but on the min side ``rst_n`` stood 0.037 ns above its bound, ``cand_data`` 0.105 ns and ``scan_in``
+(shift) 0.119 ns, against the 0.15 ns that the release asks of every port group; *Top level: partition inputs on the min side*
+keeps its figures.
 
 Release 1.1 (commit b31760e) and release 1.0 (commit 0dece60) stay as they were, with their own notes, and build from their
 commits.
@@ -46,6 +47,14 @@ detailed routes are made, an obstruction on mcon stands over the contact inside 
 kit's LEF leaves out and beside which the router had put a contact of its own (two ct.1_b markers). The top's sign-off
 configurations also hold the top's clock skew to 0.4 ns as a goal.
 
+The partition's fast view lets an input change up to 0.33 ns before the clock reaches the partition's flip-flops, as long as
+its own paths hold, while its budget, with which it closed its own hold, allows no earlier than that arrival. The top's
+repairs followed the view, so a stage between routing and the final layout (``flow/l0tp_top/port_hold.tcl``) now reads
+copies of the partition's views whose inputs' hold times stand at their min budgets plus 0.10 ns (``scan_in`` given an arc,
+which the views leave out), repairs hold on the routes extracted as sign-off extracts, and routes only the new cells' nets:
+203 hold buffers, every routed cell left where it stood (*Top level: partition inputs on the min side*; *Partition port
+budgets*, section *Hold-budgeted views*).
+
 The repeater spacing at the slow corner is derived in *Top-level floorplan*, section *Repeaters*, and two scripts were added:
 ``scripts/repeater_spacing.py`` (the spacing from the extraction rules and the slow Liberty) and ``scripts/repeaters.py``
 (``make l0tp_top-repeaters``: the top's repeaters by net group and region against what their spans need, and their
@@ -72,31 +81,35 @@ release 1.1's, since its layouts are the same.
    * - Placed cells at the top, at most 42,000
      - 53,080
      - 41,989
-     - 41,545 (99,085 with the partitions)
+     - 41,750 (99,290 with the partitions)
    * - The top's own power on the sustained workload, typical corner (estimate), no higher than release 1.1's
      - 61.09 mW
      - 60.71 mW
-     - 60.63 mW (clock 20.69, sequential 34.42, combinational 5.52)
+     - 60.65 mW (clock 20.69, sequential 34.42, combinational 5.54)
    * - Setup slack, sign-off and flat, at least +0.20 ns
      - +0.261 / +0.258 ns
      - +0.269 / +0.269 ns
-     - +0.232 / +0.217 ns
+     - +0.231 / +0.216 ns
    * - Hold slack, sign-off and flat, at least +0.10 ns
      - +0.131 / +0.131 ns
      - +0.118 / +0.118 ns
-     - +0.145 / +0.145 ns
+     - +0.149 / +0.149 ns
    * - Clock latest arrival through both levels, at most 6.7 ns
      - 6.573 ns
      - 6.183 ns
-     - 6.259 ns
+     - 6.260 ns
    * - Clock skew through both levels, at most 0.4 ns
      - 0.301 ns
      - 0.420 ns, missed
-     - 0.310 ns (0.285 ns at the top's registers, sign-off)
-   * - Every partition port group at least 0.15 ns inside its budget (max side), all four places
+     - 0.310 ns (0.284 ns at the top's registers, sign-off)
+   * - Every partition port group at least 0.15 ns inside its budget, all four places: max side
      - closest ``cand_data``, 0.205 ns
      - closest ``scan_out`` (shift), 0.158 ns
-     - closest ``scan_out`` (shift), 0.198 ns
+     - closest ``scan_out`` (shift), 0.243 ns
+   * - The same, min side (fast corner)
+     - closest ``cand_data``, 0.118 ns
+     - closest ``rst_n``, 0.099 ns
+     - closest ``cand_data``, 0.255 ns
    * - Router violations
      - 0
      - 0
@@ -107,17 +120,21 @@ release 1.1's, since its layouts are the same.
      - 0.274%
 
 The ECO partition is release 1.1's (setup +0.703 ns, hold +0.107 ns, 4.83% of its cells changed), and the top around it is
-release 1.2's layout. ``l0tp_top_eco`` reaches ``SIGNOFF PASS`` (30 passed) with setup +0.232 ns and hold +0.145 ns, and the
-ECO's flat checks pass with the ECO partition in all four places: setup +0.208 ns, hold +0.145 ns, latest clock arrival
-6.315 ns, skew 0.364 ns, and ``scan_out`` 13.81 ns against its 14.0 ns budget as the closest port.
+release 1.2's layout. ``l0tp_top_eco`` reaches ``SIGNOFF PASS`` (30 passed) with setup +0.231 ns and hold +0.149 ns, and the
+ECO's flat checks pass with the ECO partition in all four places: setup +0.207 ns, hold +0.149 ns, latest clock arrival
+6.316 ns, skew 0.363 ns, ``cand_data`` 0.252 ns above its min bound, and ``scan_out`` 13.892 ns against its 14.0 ns budget as
+the closest port (0.108 ns inside, 13.81 ns on the layout of f541f8f). The top's path from that pin is the same cells with the
+same arrival on both layouts; the register that the budget's reference clock point picks at the mean arrival changed, and with
+it the clock reconvergence pessimism (0.308 to 0.223 ns). With the frozen partition that port keeps 0.243 ns.
 
 What stays open
 ---------------
 
-- Read on the min side, the closest partition port is ``rst_n`` at the fast corner, 0.037 ns above its bound of zero (first
-  record: 0.099 ns, release 1.1: ``cand_data`` at 0.118 ns). The release's 0.15 ns was read as the max side.
-- The repeaters above what the spans need were counted on the first record's layout (6,653, most of them in the slew
-  repair's trees) and not counted again on this one; no placement plan for the builder and resolver was laid out.
+- With the ECO partition, ``scan_out`` of ``u_mask_eval_3`` stands 0.108 ns inside its budget (shift mode), under the
+  0.15 ns that the release reads for the frozen design. No view carries a budgeted arc for ``scan_out`` (a false path in the
+  functional SDC), so nothing in the flow keeps it.
+- 6,467 repeaters stand above what the spans need on the release layout (9,812 in series against 3,345), most of them in the
+  slew repair's trees; no placement plan for the builder and resolver was laid out.
 - The clock balance chooses among four cell sizes, so a group can stay up to about 0.1 ns from its target; a cell ahead of a
   branch, as the partitions get, was not tried for the strips.
 - What stays open in release 1.1 stays open: met3 of the partition above the aim of 85% of the tracks in 46 bins (*Design

@@ -456,3 +456,30 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 0
      - 41,545 cells at the top; flat skew 0.310 ns
+   * - Port-hold stage on the routed top, min budgets from the functional SDC (commit a8fbdd5, ``l0tp_top_port_hold.rst``)
+     - l0tp_top
+     - GDS, whole sign-off with ``--record``, PASS (30 passed), flat checks
+     - +0.231
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 41,745 cells; closest min-side input ``scan_in`` (shift) 0.118 ns, which the views give no arc
+   * - Release 1.2 top: port-hold stage with hold-budgeted views of both corners (commit b552642, ``l0tp_top_port_hold.rst``)
+     - l0tp_top, and the ECO
+     - GDS, whole sign-off of both with ``--record``, PASS (30 and 30 passed, goals 9 of 9), flat checks of both
+     - +0.231
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 41,750 cells; closest min-side input 0.255 ns, max side 0.243 ns (ECO: 0.108 ns); flat skew 0.310 ns
+   * - ``make signoff`` from a clone of f407015, the release 1.2 top (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - all four configurations PASS (29, 31, 30, 31 passed); every check passes; 80 min (90 with the first build)
+     - +0.216 (flat)
+     - 0
+     - +0.149 (flat)
+     - 0
+     - 0
+     - 41,750 cells at the top; closest port 0.243 ns (max side), 0.255 ns (min side)

@@ -1,8 +1,54 @@
 Sign-off from a fresh clone
 ===========================
 
-Clone of 556166a (release 1.2, clock balanced)
-----------------------------------------------
+Clone of f407015 (release 1.2, inputs held above their min budgets)
+--------------------------------------------------------------------
+
+A clone of commit f407015 was made with ``build/`` a link to an empty folder, and ``make mask_eval-gds l0tp_top-gds
+eco-l0tp_top-gds`` built both levels and the ECO from synthesis to GDS in it (10 min), beside the working tree's hand-off
+runs. Its final DEF files of the top, the partition and the ECO partition were the same, byte for byte, as the working tree's,
+which its sign-off runs with ``--record`` had judged. ``make signoff`` then ran in it with no other sign-off run on the machine:
+a whole sign-off of the frozen partition, the top, the ECO partition and the top around it, then every project check. It
+ended after 80 minutes (90 with the first build), and ``build/signoff/verdicts.txt`` read::
+
+  mask_eval: SIGNOFF PASS
+  l0tp_top: SIGNOFF PASS
+  mask_eval_eco: SIGNOFF PASS
+  l0tp_top_eco: SIGNOFF PASS
+  mask_eval-check-floorplan: pass
+  l0tp_top-check-floorplan: pass
+  check-flat-timing: pass
+  check-clock-tree: pass
+  check-port-budgets: pass
+  check-layers: pass
+  check-ir-split: pass
+  check-xprop: pass
+  check-scan-shift: pass
+  check-equiv: pass
+  unit: pass
+  check-abstract-release: pass
+  eco-unit: pass
+  eco-views: pass
+  eco-changes: pass
+  eco-check-equiv: pass
+  eco-check-scan-shift: pass
+  eco-checks-flat: pass
+
+Sign-off's record check found every main figure of each level within 2% of ``runs/signoff.csv``, and the top's goals of
+release 1.2 passed in both top configurations::
+
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS mask_eval_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+The checks gave the working tree's figures: flat setup +0.216 ns and hold +0.149 ns, every partition port group in all four
+places at least 0.15 ns inside its budget on both sides (closest ``scan_out`` 13.757 ns against 14.0 ns in shift mode, and
+``cand_data`` 0.255 ns above its min bound at the fast corner), and for the ECO 695 of 14,385 cells changed (4.83%) and its
+flat checks passing.
+
+Clone of 556166a (release 1.2 as first named, clock balanced)
+-------------------------------------------------------------
 
 A clone of commit 0ae6ea6 was made with ``build/`` a link to an empty folder, and ``make mask_eval-gds l0tp_top-gds
 eco-l0tp_top-gds`` built both levels and the ECO from synthesis to GDS in it (7 min), while the working tree's sign-off run of
@@ -49,8 +95,8 @@ Commit a102883 writes that setting as the number 0.405. In the working tree the 
 byte, and ``make l0tp_top-check-floorplan`` passed (18 passed, 0 failed). No whole fresh-clone run was made after the fix, and
 ``signoff run --release`` was not run on this layout.
 
-Clone of 4c15b8d (release 1.2)
-------------------------------
+Clone of 4c15b8d (first record of release 1.2)
+---------------------------------------------
 
 A clone of commit f623145 was made with ``build/`` a link to an empty folder, and ``make mask_eval-gds l0tp_top-gds
 eco-l0tp_top-gds`` built both levels and the ECO from synthesis to GDS in it (8 min 24 s), while the working tree's last
