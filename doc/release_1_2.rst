@@ -4,7 +4,11 @@ Release 1.2
 Release 1.2 of Kajaani-L0TP is release 1.1 with the top laid out again to take out the repeaters that
 serve nothing, with its clock balanced on the global routes, and with a stage on the routed layout that holds the partitions'
 inputs above their min budgets. The top's layout is the one that ``make`` builds from commit b552642; the commits after it
-change documents, comments and the placed-cell report only. In ``make signoff`` from a clone of commit f407015 all four configurations reach ``SIGNOFF PASS`` and every project check passes (*Sign-off from a fresh clone*); ``signoff run --release`` has not yet run on this layout. Every target of the release is met.
+change documents, comments and the placed-cell report only. In ``make signoff`` from a clone of commit f407015 all four
+configurations reach ``SIGNOFF PASS`` and every project check passes, and in the same clone at commit 3295d32, which changes
+only documents, ``signoff run --release`` passes on each of the four (*Sign-off from a fresh clone*). Every target of the
+release is met for the frozen design; with the ECO partition, ``scan_out`` of one place stands 0.108 ns inside its budget,
+under the 0.15 ns read for the frozen design (*What stays open*).
 
 Two earlier records of release 1.2 stay buildable from their commits. The first, commit 7c254a7 (the top's layout of commit
 404fd5c), met every target but the clock skew through both levels (0.420 ns against 0.4 ns); the record *Top level: repeaters

@@ -483,3 +483,12 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 0
      - 41,750 cells at the top; closest port 0.243 ns (max side), 0.255 ns (min side)
+   * - ``signoff run --release`` on the four configurations, clone at 3295d32 (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - all four PASS (31, 31, 29, 30 passed); 73 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the layouts of the fresh-clone run above

@@ -47,6 +47,18 @@ places at least 0.15 ns inside its budget on both sides (closest ``scan_out`` 13
 ``cand_data`` 0.255 ns above its min bound at the fast corner), and for the ECO 695 of 14,385 cells changed (4.83%) and its
 flat checks passing.
 
+Release runs
+~~~~~~~~~~~~
+
+On the same layouts, in the same clone brought to commit 3295d32, which changes only documents, ``signoff run --release``
+then ran once on each of the four configurations, one at a time, the two top configurations first (25 min 46 s, 28 min 2 s,
+9 min 16 s, 9 min 47 s), each ending with exit code 0::
+
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS l0tp_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS mask_eval_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+
 Clone of 556166a (release 1.2 as first named, clock balanced)
 -------------------------------------------------------------
 
