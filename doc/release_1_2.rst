@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 of Kajaani-L0TP is release 1.1 with the top laid out again to take out the repeaters that
+Release 1.2 of Kajaani-L0TP is commit 2edb74f: release 1.1 with the top laid out again to take out the repeaters that
 serve nothing, with its clock balanced on the global routes, and with a stage on the routed layout that holds the partitions'
 inputs above their min budgets. The top's layout is the one that ``make`` builds from commit b552642; the commits after it
 change documents, comments and the placed-cell report only. In ``make signoff`` from a clone of commit f407015 all four
