@@ -144,11 +144,29 @@ def read_top_clock(sdc):
                 match = UNCERTAINTY.fullmatch(code)
                 if not match:
                     raise CannotRun(f"{path}:{number_}: uncertainty not understood: {line.strip()}")
-                clock[("setup", match.group(3))] = float(match.group(2))
+                for name in match.group(3).strip("{}").split():
+                    clock[("setup", name)] = float(match.group(2))
     for key in ("period", "setup"):
         if (key, CORE_CLOCK) not in clock:
             raise CannotRun(f"{sdc} gives {CORE_CLOCK} no {key}")
     return clock[("period", CORE_CLOCK)], clock[("setup", CORE_CLOCK)]
+
+
+def read_late_derate(sdc):
+    """The late cell-delay derate that the top's SDC sets on the whole design."""
+    derates = []
+    for path in sdc_files(sdc):
+        for number_, line in enumerate(path.read_text().splitlines(), 1):
+            code = line.split("#", 1)[0]
+            if re.match(r"\s*set_timing_derate\b", code) and "-late" in code.split() and "-cell_delay" in code.split():
+                match = re.fullmatch(r"\s*set_timing_derate\s+-late\s+-cell_delay\s+([\d.]+)\s*(\S*)\s*", code)
+                if not match:
+                    raise CannotRun(f"{path}:{number_}: derate not understood: {line.strip()}")
+                if not match.group(2):
+                    derates.append(float(match.group(1)))
+    if len(derates) != 1 or not 1.0 <= derates[0] < 2.0:
+        raise CannotRun(f"{sdc} sets {len(derates)} late cell derates on the whole design, not one from 1 to 2")
+    return derates[0]
 
 
 def read_budgets(sdc, direction, bound="max"):
@@ -287,10 +305,18 @@ def main():
     parser.add_argument("--add-hold", action="append", default=[], metavar="PORTS",
                         help="SDC port pattern of inputs that get a hold arc at their target where the view has none "
                              "(with --hold; repeatable)")
+    parser.add_argument("--late-derate", action="store_true",
+                        help="divide the raised clock-to-output delays by the top's late cell derate, which the "
+                             "top's timer multiplies them by")
+    parser.add_argument("--only", action="append", default=[], metavar="PORTS",
+                        help="SDC port pattern of the only ports whose arcs are raised (repeatable)")
+    parser.add_argument("--library-name", metavar="NAME",
+                        help="name of the written library, where the copy must stand beside another of the corner")
     parser.add_argument("-o", "--output", required=True, type=Path)
     args = parser.parse_args()
     kept = [port_regex(pattern) for pattern in args.keep]
     added = [port_regex(pattern) for pattern in args.add_hold]
+    only = [port_regex(pattern) for pattern in args.only]
 
     try:
         if not args.liberty.is_file():
@@ -313,6 +339,13 @@ def main():
         for pattern, regex in zip(args.add_hold, added):
             if not any(regex.match(name) and direction == "input" for name, (_, direction, _) in pins.items()):
                 raise CannotRun(f"--add-hold {pattern} matches no input pin of {args.liberty}")
+        for pattern, regex in zip(args.only, only):
+            if not any(regex.match(name) for name, (_, _, is_clock) in pins.items() if not is_clock):
+                raise CannotRun(f"--only {pattern} matches no pin of {args.liberty}")
+        if args.late_derate and args.hold:
+            raise CannotRun("--late-derate is of the max side and --hold of the min side")
+        if args.library_name is not None and not re.fullmatch(r"\w+", args.library_name):
+            raise CannotRun(f"--library-name {args.library_name} is not a plain name")
 
         period, uncertainty = read_top_clock(args.top_sdc)
         insertion, flops = read_insertion(args.insertion, args.corner)
@@ -331,9 +364,13 @@ def main():
             sides = {"input": (hold_arcs, lambda budget: insertion + budget + args.hold_extra, "hold")}
             bound = "min"
         else:
+            derate = read_late_derate(args.top_sdc) if args.late_derate else 1.0
+            if args.late_derate:
+                print(f"budget_view: clock-to-output delays divided by the late cell derate {derate} of {args.top_sdc}")
             sides = {
                 "input": (setup_arcs, lambda budget: period - uncertainty - budget - insertion, "setup"),
-                "output": (output_arcs, lambda budget: period - uncertainty - budget + insertion, "clock to output"),
+                "output": (output_arcs, lambda budget: (period - uncertainty - budget + insertion) / derate,
+                           "clock to output"),
             }
             bound = "max"
         edits = []
@@ -362,6 +399,9 @@ def main():
                     continue
                 if any(regex.match(name) for regex in kept):
                     notes.setdefault("kept by --keep", []).append(name)
+                    continue
+                if only and not any(regex.match(name) for regex in only):
+                    notes.setdefault("not named by --only", []).append(name)
                     continue
                 pattern, budget = matches[-1]
                 arcs = arcs_of(pin, CORE_CLOCK, args.liberty)
@@ -438,7 +478,16 @@ def main():
         else:
             what = ("Setup of the budgeted inputs and clock-to-output delay of the budgeted outputs raised "
                     "to the partition's port budgets")
+            if args.late_derate:
+                what += ", outputs divided by the top's late cell derate"
+        if args.only:
+            what += f" (only {' '.join(args.only)}, budgets of {args.partition_sdc})"
         budgeted = f"{first}\n/* {what}, for the top's repairs only. */\n{rest}"
+        if args.library_name is not None:
+            header = re.compile(r"\blibrary\s*\(\s*" + re.escape(library.name) + r"\s*\)")
+            if len(header.findall(budgeted)) != 1:
+                raise CannotRun(f"{args.liberty}: the library's header is not found once")
+            budgeted = header.sub(f"library ({args.library_name})", budgeted, count=1)
 
         # Read the copy back and check its pins and raised arcs
         _, _, written = cell_pins(parse_liberty(budgeted, args.output), args.output)

@@ -14,7 +14,7 @@ DELAY = re.compile(r"\s*set_(input|output)_delay\s+(?:\{\*\}\$\w+\s+)?(?:-clock\
                    r"\[get_ports\s+(\{[^}]*\}|\S+?)\]\s*")
 FALSE_PATH = re.compile(r"\s*set_false_path\s+-(from|to)\s+\[get_ports\s+(\{[^}]*\}|\S+?)\]\s*")
 PERIOD = re.compile(r"\s*create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)\s+")
-UNCERTAINTY = re.compile(r"\s*set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)\s+\[get_clocks\s+(\S+?)\]\s*")
+UNCERTAINTY = re.compile(r"\s*set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)\s+\[get_clocks\s+(\{[^}]*\}|\S+?)\]\s*")
 
 
 def port_regex(patterns):
@@ -53,7 +53,8 @@ def read_budgets(sdc):
                 match = UNCERTAINTY.fullmatch(code)
                 if not match:
                     raise CannotRun(f"{where}: uncertainty not understood: {line.strip()}")
-                clock[(match.group(1), match.group(3))] = float(match.group(2))
+                for name in match.group(3).strip("{}").split():
+                    clock[(match.group(1), name)] = float(match.group(2))
     for key in ("period", "setup", "hold"):
         if (key, CORE_CLOCK) not in clock:
             raise CannotRun(f"{sdc} gives {CORE_CLOCK} no {key}")

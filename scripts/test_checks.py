@@ -365,6 +365,42 @@ def test_budget_view_fails_an_added_arc_without_hold(tmp_path):
     assert code == 1 and "--add-hold scan_in matches no input pin" in text, text
 
 
+def test_budget_view_raises_only_the_named_ports_against_the_derate(tmp_path):
+    inputs = budget_view_inputs(tmp_path)
+    top = tmp_path / "top.sdc"
+    top.write_text(top.read_text() + "set_timing_derate -late -cell_delay 1.05\n"
+                   "set_timing_derate -late -cell_delay 2.00 $memory_cells\n")
+    code, text = run("budget_view.py", *inputs, "--only", "mask_valid", "--late-derate",
+                     "--library-name", "part_ss_100C_1v60_shift")
+    assert code == 0, text
+    written = (tmp_path / "out" / "part_ss_100C_1v60.lib").read_text()
+    # mask_valid: (9.62 - 0.3 - 5.6 + 1.5) / 1.05 = 4.97143; the inputs keep their setup
+    assert 'values("4.97143");' in written and 'values("2.5");' not in written
+    assert 'values("1.0,5.0",\\\n "0.5,4.0");' in written and 'values("4.32");' not in written
+    assert "library (part_ss_100C_1v60_shift)" in written and "library (part_ss_100C_1v60)" not in written
+    assert "not named by --only: 4 pins (cand_data[*], cand_start, rst_n)" in text, text
+
+
+def test_budget_view_fails_a_bad_only_pattern_derate_or_name(tmp_path):
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path), "--only", "ring_out_*")
+    assert code == 1 and "--only ring_out_* matches no pin" in text, text
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path), "--late-derate")
+    assert code == 1 and "sets 0 late cell derates on the whole design" in text, text
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path), "--hold", "--late-derate")
+    assert code == 1 and "--late-derate is of the max side" in text, text
+    code, text = run("budget_view.py", *budget_view_inputs(tmp_path), "--library-name", "a b")
+    assert code == 1 and "is not a plain name" in text, text
+    assert not (tmp_path / "out" / "part_ss_100C_1v60.lib").exists()
+
+
+def test_budget_view_reads_an_uncertainty_of_several_clocks(tmp_path):
+    inputs = budget_view_inputs(tmp_path)
+    top = tmp_path / "top.sdc"
+    top.write_text(top.read_text().replace("[get_clocks clk]", "[get_clocks {clk ring_clk}]"))
+    code, text = run("budget_view.py", *inputs)
+    assert code == 0 and "setup uncertainty 0.3 ns" in text, text
+
+
 def test_budget_view_fails_an_arc_that_the_budgets_do_not_cover(tmp_path):
     code, text = run("budget_view.py", *budget_view_inputs(tmp_path, setup_kind="setup_falling"))
     assert code == 1 and "setup_falling, which the budgets do not cover" in text, text
