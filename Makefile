@@ -45,10 +45,12 @@ l0tp_top_ENV := NETLIST=$(BUILD)/l0tp_top/synth/l0tp_top.v MASK_EVAL_LEF=$(MASK_
 # The other stages, the hand-off, sign-off and every check take the real one.
 MASK_EVAL_BUDGETED_LIB := $(BUILD)/mask_eval/budget/mask_eval_$(SLOW_CORNER).lib
 # The stage on the routed layout that keeps the inputs' min budgets takes
-# the hold-budgeted views of both corners (see below).
+# the hold-budgeted views of both corners and the shift-budgeted slow view
+# (see below).
 l0tp_top_BUDGETED_STAGES := place cts route
 l0tp_top_stage_env = MASK_EVAL_LIB=$(if $(filter $(1),$(l0tp_top_BUDGETED_STAGES)),$(MASK_EVAL_BUDGETED_LIB),$(MASK_EVAL_LIB)) \
-  $(if $(filter $(1),port_hold),MASK_EVAL_LIB=$(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB) MASK_EVAL_FAST_LIB=$(MASK_EVAL_HOLD_BUDGETED_LIB))
+  $(if $(filter $(1),port_hold),MASK_EVAL_LIB=$(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB) MASK_EVAL_FAST_LIB=$(MASK_EVAL_HOLD_BUDGETED_LIB) \
+    MASK_EVAL_SHIFT_LIB=$(MASK_EVAL_SHIFT_BUDGETED_LIB))
 
 # Synthesis of a level
 define synth_rules
@@ -267,6 +269,33 @@ $(MASK_EVAL_FAST_INSERTION) $(MASK_EVAL_HOLD_BUDGETED_LIB) $(MASK_EVAL_HOLD_BUDG
 mask_eval-hold-budget-view: $(MASK_EVAL_HOLD_BUDGETED_LIB) $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB)
 .PHONY: mask_eval-hold-budget-view
 
+# Shift-budgeted slow view of the partition
+# scan_out has a budget in shift mode alone (14.0 ns of the 40 ns shift
+# period), and the functional SDC makes it a false path, so neither copy
+# above holds the top to it. This copy of the slow hold-budgeted view, with
+# the same arcs, raises only scan_out's clock-to-output delay to that budget,
+# from the shift modes' SDCs of both levels. The top's late cell derate
+# would multiply the raised delay (27.2 ns, by 1.36 ns), so the copy is
+# divided by it. Shift mode's slow scene of the stage on the routed layout
+# reads it under a library name of its own.
+MASK_EVAL_SHIFT_BUDGETED_LIB := $(BUILD)/mask_eval/budget/shift/mask_eval_$(SLOW_CORNER).lib
+SHIFT_BUDGET_PORTS := scan_out
+shift_budget_options = $(foreach ports,$(SHIFT_BUDGET_PORTS),--only '$(ports)') --late-derate \
+  --library-name mask_eval_$(SLOW_CORNER)_shift --partition-sdc constraints/mask_eval.shift.sdc \
+  --top-sdc constraints/l0tp_top.shift.sdc
+
+$(BUILD)/mask_eval/shift_budget.stamp: $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB) FORCE
+	@$(STAMP) $@ $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB) $(MASK_EVAL_INSERTION) scripts/budget_view.py scripts/port_budgets.py \
+	  scripts/clock_tree.py scripts/flat_figures.py $(mask_eval_SDC) $(l0tp_top_SDC) --text "$(shift_budget_options)"
+
+$(MASK_EVAL_SHIFT_BUDGETED_LIB): $(BUILD)/mask_eval/shift_budget.stamp
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/budget_view.py $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB) --insertion $(MASK_EVAL_INSERTION) \
+	  --corner $(SLOW_CORNER) $(shift_budget_options) -o $@
+
+mask_eval-shift-budget-view: $(MASK_EVAL_SHIFT_BUDGETED_LIB)
+.PHONY: mask_eval-shift-budget-view
+
 TOP_INPUTS := flow/l0tp_top/views.tcl flow/l0tp_top/repair.tcl $(l0tp_top_NEEDS)
 $(eval $(call stage_rules,l0tp_top,floorplan,1_floorplan,$(BUILD)/l0tp_top/synth/l0tp_top.v,$(TOP_INPUTS) $(l0tp_top_SDC)))
 $(eval $(call stage_rules,l0tp_top,power_grid,2_power_grid,$(BUILD)/l0tp_top/1_floorplan.odb,$(TOP_INPUTS)))
@@ -277,12 +306,13 @@ TOP_TIMED_INPUTS := $(TOP_INPUTS) $(MASK_EVAL_FAST_LIB) $(l0tp_top_SDC)
 $(eval $(call stage_rules,l0tp_top,cts,5_cts,$(BUILD)/l0tp_top/4_place.odb,$(TOP_TIMED_INPUTS) $(MASK_EVAL_BUDGETED_LIB)))
 $(eval $(call stage_rules,l0tp_top,route,6_route,$(BUILD)/l0tp_top/5_cts.odb,$(TOP_TIMED_INPUTS) $(MASK_EVAL_BUDGETED_LIB)))
 $(eval $(call stage_rules,l0tp_top,port_hold,6_port_hold,$(BUILD)/l0tp_top/6_route.odb,\
-  $(TOP_TIMED_INPUTS) $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB) $(MASK_EVAL_HOLD_BUDGETED_LIB)))
+  $(TOP_TIMED_INPUTS) $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB) $(MASK_EVAL_HOLD_BUDGETED_LIB) $(MASK_EVAL_SHIFT_BUDGETED_LIB)))
 $(eval $(call stage_rules,l0tp_top,final,7_final,$(BUILD)/l0tp_top/6_port_hold.odb,$(TOP_TIMED_INPUTS)))
 
 # Make the budgeted view before the stages that read it
 $(foreach stage,4_place 5_cts 6_route,$(BUILD)/l0tp_top/$(stage).stamp): $(MASK_EVAL_BUDGETED_LIB)
-$(BUILD)/l0tp_top/6_port_hold.stamp: $(MASK_EVAL_HOLD_BUDGETED_LIB) $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB)
+$(BUILD)/l0tp_top/6_port_hold.stamp: $(MASK_EVAL_HOLD_BUDGETED_LIB) $(MASK_EVAL_HOLD_BUDGETED_SLOW_LIB) \
+  $(MASK_EVAL_SHIFT_BUDGETED_LIB)
 
 # Top GDS: the final layout with the kit's cells, the memories and the
 # partition, whose pin shapes are drawn on their metal layers

@@ -10,26 +10,42 @@
 # 0.10 ns (the hold-budgeted views, see the Makefile; scan_in gets an arc
 # there), repairs hold with the top's general margin of 0.10 ns on the
 # routed layout extracted as sign-off extracts, and so puts delay only where
-# an input comes within 0.20 ns of its budget. Every other cell stays
-# where it stands; the new cells are legalized in the gaps that the fill
-# leaves, and only their nets are routed again. (Document: Partition port
-# budgets, section Hold-budgeted views.)
+# an input comes within 0.20 ns of its budget.
+#
+# The partitions' scan outputs have a budget in shift mode alone, and the
+# functional view, written with scan_out as a false path, holds them to
+# nothing: with the ECO partition the top's route from u_mask_eval_3 came
+# within 0.108 ns of that budget. Shift mode's slow scene therefore reads a
+# third copy of the view, in which scan_out leaves the partition at its
+# shift budget, and setup is repaired first by cell sizes alone, so that
+# the scan outputs and any other end within the release's 0.20 ns keep it.
+#
+# Every other cell stays where it stands; the new and resized cells are
+# legalized in the gaps that the fill leaves, and only their nets are
+# routed again. (Document: Partition port budgets, sections Hold-budgeted
+# views and Shift-budgeted view.)
 
 source flow/l0tp_top/views.tcl
 source flow/l0tp_top/repair.tcl
 read_liberty $cell_lib($fast_corner)
 read_liberty $::env(MASK_EVAL_FAST_LIB)
+read_liberty $::env(MASK_EVAL_SHIFT_LIB)
 read_db $build_dir/6_route.odb
 
 # Time both modes at the slow and the fast corner
 set memory_library [[lindex [get_libs *sram*] 0] name]
 set partition_slow [file rootname [file tail $::env(MASK_EVAL_LIB)]]
 set partition_fast [file rootname [file tail $::env(MASK_EVAL_FAST_LIB)]]
+set partition_shift ${partition_slow}_shift
+if {![llength [get_libs -quiet $partition_shift]]} {
+  error "port_hold: $::env(MASK_EVAL_SHIFT_LIB) holds no library $partition_shift"
+}
 set_mode func
 set_mode shift
 foreach mode {func shift} {
+  set partition [expr {$mode eq "shift" ? $partition_shift : $partition_slow}]
   define_scene ${mode}_slow -mode $mode \
-    -liberty [list sky130_fd_sc_hd__$slow_corner $memory_library $partition_slow]
+    -liberty [list sky130_fd_sc_hd__$slow_corner $memory_library $partition]
   define_scene ${mode}_fast -mode $mode \
     -liberty [list sky130_fd_sc_hd__$fast_corner $memory_library $partition_fast]
 }
@@ -79,9 +95,18 @@ proc report_port_hold {title} {
   report_worst_slack -min -digits 3
 }
 
+# Report the partitions' scan outputs on the shift-budgeted view
+# A slack here is the output's distance inside its shift budget.
+proc report_scan_outputs {title} {
+  puts "port_hold: scan outputs $title"
+  report_checks -path_delay max -scenes shift_slow -through [get_pins u_mask_eval_*/scan_out] -format end \
+    -group_path_count 4 -digits 3
+}
+
 file mkdir $build_dir/reports
 extract_routes port_hold_before
 report_port_hold "before the repair"
+report_scan_outputs "before the repair"
 
 # Take out the fill
 # It is placed again at the end, in the gaps that the new cells leave.
@@ -101,8 +126,9 @@ foreach inst [$block getInsts] {
 }
 puts "port_hold: [dict size $routed] routed cells"
 
-# Repair hold on the extracted routes
+# Repair setup by sizes, then hold, on the extracted routes
 global_route -start_incremental
+repair_timing -setup -setup_margin $port_setup_margin -sequence size
 repair_timing -hold -hold_margin $port_hold_margin -setup_margin $port_setup_margin
 
 # Legalize the new cells alone
@@ -159,6 +185,7 @@ foreach obstruction $contact_obstructions {
 
 extract_routes port_hold_after
 report_port_hold "after the repair"
+report_scan_outputs "after the repair"
 puts "port_hold: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over the slew or load limit"
 
 # Fill the rows
