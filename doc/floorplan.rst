@@ -372,11 +372,13 @@ after the mean clock arrival at its flip-flops (*Partition port budgets*, sectio
 view lets an input change earlier as long as the partition's own paths still hold, so the repairs above never kept that budget,
 and ``rst_n`` reached ``u_mask_eval_3`` only 0.037 ns after that arrival. The stage reads the partition's hold-budgeted
 views, in which each input's hold time stands at its min budget plus 0.10 ns (``scan_in`` included, which the views otherwise
-leave without an arc), extracts the routes with the max and min rules as
-sign-off does, takes out the fill, repairs hold with the top's general margin of 0.10 ns, which every other end already keeps,
-legalizes the new cells alone with every routed cell locked, and routes only their nets, with the same mcon obstructions. It
-then checks the antennas and the routes, fills the rows again and reports each input's hold on that view. The figures of its
-first run stand in *Top level: partition inputs on the min side*.
+leave without an arc), and in shift mode's slow scene a copy in which the partitions' ``scan_out`` leaves at its shift budget
+(section *Shift-budgeted view* there), extracts the routes with the max and min rules as sign-off does, takes out the fill,
+repairs setup by cell sizes alone with the release's margin of 0.20 ns, then hold with the top's general margin of 0.10 ns,
+which every other end already keeps, legalizes the new and resized cells alone with every other routed cell locked, and
+routes only their nets, with the same mcon obstructions. It then checks the antennas and the routes, fills the rows again and
+reports each input's hold and each scan output's setup on those views. The figures of its runs stand in *Top level: partition
+inputs on the min side*.
 
 The final stage writes the database, the DEF and the netlist, extracts the routes in the same way and reports the timing of
 both modes at both corners.

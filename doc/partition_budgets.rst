@@ -252,11 +252,13 @@ its arcs, and ``scan_en`` and the 16 unconnected ``cand_data`` bits have no setu
 
 ``scan_out`` has a false path in the functional SDC and keeps its arcs.
 
-Note that the copy is a little stricter than the budget in two ways. I is taken with no slew at the clock pin, while the top's
+Note that the copy is a little stricter than the budget in three ways. I is taken with no slew at the clock pin, while the top's
 tree gives the pin some slew, which makes the partition's flip-flops a few tens of picoseconds later. The top's setup check also
-takes the early, derated clock arrival at the pin, while the budgets count from the mean. At placement the clocks are ideal, so
-the partition's flip-flops are taken to switch at I after the top's, and the copy is looser than the budget by I until the tree
-is built.
+takes the early, derated clock arrival at the pin, while the budgets count from the mean. And the top's SDC derates every cell
+delay late by 1.05, the partition's arcs included, so a raised clock-to-output delay C counts as 1.05 C: 0.24 ns
+(``ring_out_valid``) to 0.37 ns (``mask_hit``) more than the budget leaves. At placement the clocks are ideal, so the
+partition's flip-flops are taken to switch at I after the top's, and the copy is looser than the budget by I until the tree is
+built.
 
 The figures of the two tables are those that ``make mask_eval-budget-view`` printed on the partition's layout of release 1.1
 (the run of commit a8fbdd5); an earlier edition of this section gave those of release 1.0's layout (I = 1.691 ns).
@@ -317,6 +319,33 @@ copied, and the ``ring_in`` pins are raised too, because no output's min side is
 
 ``scan_en`` and the 16 unconnected ``cand_data`` bits have no hold arc and get none. The slow copy raises the same pins to
 1.597 ns (I = 1.497 ns).
+
+Shift-budgeted view
+-------------------
+
+``scan_out`` has a budget in shift mode alone: 14.0 ns of the 40 ns shift period, of which the top's own ``scan_out`` ports
+take their 10 ns output delay. The functional SDC makes it a false path, so neither the budgeted view nor the hold-budgeted
+views hold the top to that budget, and nothing in the flow kept it. The top's route from ``u_mask_eval_3`` to
+``scan_out[3]`` runs across the die behind nine repeaters (3.8 ns at the slow corner), and with the ECO partition that port
+came within 0.108 ns of its budget on release 1.2 as first recorded (commit 2edb74f): the flat session picks the register
+that the top's output delays count from at the mean arrival of all registers, the partitions' included, and with the ECO
+partition it picked another one, whose clock shares less of the tree with the partition's, which cost 0.135 ns of clock
+reconvergence pessimism.
+
+The top's stage on the routed layout therefore reads a third copy, made from the slow hold-budgeted view (so that it has the
+same arcs) with the shift modes' SDCs of both levels: only ``scan_out``'s clock-to-output delay is raised, to
+``C = (T - u - D + I) / 1.05`` with T = 40 ns and u = 0.3 ns of the top's shift SDC, D = 14.0 ns and I = 1.497 ns, which is
+25.902 ns in place of at least 2.604 ns. Dividing by the late derate keeps the copy at the budget, where 1.05 C would add
+1.36 ns at this size. The copy is named ``mask_eval_ss_100C_1v60_shift``, so that it stands beside the slow copy, and the
+stage's slow scene of shift mode reads it (``scripts/budget_view.py --only scan_out --late-derate --library-name``,
+``make mask_eval-shift-budget-view``, ``build/mask_eval/budget/shift/``). The stage repairs setup by cell sizes alone, with
+the release's margin of 0.20 ns, ahead of its hold repair.
+
+In the top's own session the output delays count from a register of the top alone, so this copy reads ``scan_out[3]``
+about 0.23 ns closer to its budget than the flat session does with the frozen partition, which is more than the 0.135 ns that
+the ECO partition moves it. On the routed layout of release 1.2 as first recorded, the stage read ``scan_out[3]`` at 0.012 ns
+inside its budget, and one cell of its route, made smaller, brought it to 0.210 ns after routing; every other end of every
+scene already kept 0.20 ns (the stage's log, run of commit 08fdf4f).
 
 Drivers and loads
 -----------------

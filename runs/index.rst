@@ -465,7 +465,7 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 0
      - 41,745 cells; closest min-side input ``scan_in`` (shift) 0.118 ns, which the views give no arc
-   * - Release 1.2 top: port-hold stage with hold-budgeted views of both corners (commit b552642, ``l0tp_top_port_hold.rst``)
+   * - Port-hold stage with hold-budgeted views of both corners (commit b552642, ``l0tp_top_port_hold.rst``)
      - l0tp_top, and the ECO
      - GDS, whole sign-off of both with ``--record``, PASS (30 and 30 passed, goals 9 of 9), flat checks of both
      - +0.231
@@ -492,3 +492,14 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 
      - 
      - the layouts of the fresh-clone run above
+   * - Release 1.2 top: port-hold stage also holding the scan outputs to their shift budget (commit 08fdf4f,
+       ``l0tp_top_port_hold.rst``)
+     - l0tp_top, and the ECO
+     - GDS, whole sign-off of both with ``--record``, PASS (30 and 30 passed, goals 9 of 9), every project and ECO check
+     - +0.232
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 41,748 cells; closest port max side 0.341 ns (ECO: 0.305 ns, ``scan_out`` 0.388 ns), min side 0.255 ns (ECO:
+       0.252 ns); flat skew 0.310 ns

@@ -144,11 +144,97 @@ at the mean arrival (sign-off's SDC helper): a flip-flop of ``u_mask_eval_0`` wi
 before, one of ``u_ingress_7`` with 0.223 ns now. With the frozen partition the same path keeps 0.243 ns. The release reads the
 0.15 ns of its targets for the frozen design; with the ECO partition the budget holds, 0.108 ns inside.
 
+Scan outputs on the max side
+----------------------------
+
+The release reads its 0.15 ns for the ECO partition too, so the stage now also holds the partitions' ``scan_out`` to its
+shift budget (*Partition port budgets*, section *Shift-budgeted view*): shift mode's slow scene reads a copy of the view in
+which ``scan_out`` leaves at its 14.0 ns budget, and setup is repaired by cell sizes alone, with the release's 0.20 ns,
+before the hold repair. Placement, tree and routes stay those of b552642; the routing stage was not run again.
+
+.. list-table:: Runs of the port-hold stage, continued
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Flow
+     - Result
+     - Decision
+   * - Commit 08fdf4f: shift-budgeted slow view for ``scan_out``, setup repair by sizes at 0.20 ns ahead of the hold repair
+     - In the stage's own timing ``scan_out[3]`` read 0.012 ns inside its budget and every other end of every scene at least
+       0.20 ns; one cell resized (``load_slew102335``, ``bufbuf_16`` to ``clkbuf_16``, 0.744 to 0.507 ns flat) brought it to
+       0.210 ns after routing. The same 203 hold buffers, 7 cells resized in all, no antenna diode (two before), 0 router
+       violations
+     - Kept: release 1.2
+
+.. list-table:: Release 1.2 before and after the scan outputs' repair
+   :header-rows: 1
+
+   * - Figure
+     - Before (b552642)
+     - After (08fdf4f)
+   * - Placed cells (sign-off)
+     - 41,750
+     - 41,748
+   * - The top's own power on the sustained workload, typical, estimate: clock, sequential, combinational
+     - 20.69, 34.42, 5.54 mW (60.65)
+     - 20.69, 34.42, 5.54 mW (60.65)
+   * - Setup / hold slack, sign-off
+     - +0.231 / +0.149 ns
+     - +0.232 / +0.149 ns
+   * - Setup / hold slack, flat across both levels
+     - +0.216 / +0.149 ns
+     - +0.217 / +0.149 ns
+   * - Clock latest arrival / skew through both levels, slow corner (flat); skew at the top's registers (sign-off)
+     - 6.260 / 0.310 ns; 0.284 ns
+     - 6.260 / 0.310 ns; 0.285 ns
+   * - ``scan_out`` (shift, slow), frozen partition, flat
+     - 13.757 ns of 14.0 (0.243 inside)
+     - 13.367 ns of 14.0 (0.633 inside)
+   * - ``scan_out`` (shift, slow), ECO partition, flat
+     - 13.892 ns of 14.0 (0.108 inside)
+     - 13.612 ns of 14.0 (0.388 inside)
+   * - Closest partition port, max side, frozen partition (flat)
+     - ``scan_out`` (shift), 0.243 ns
+     - ``ring_in_data``, 0.341 ns
+   * - Closest partition port, min side (fast corner, flat)
+     - ``cand_data`` 0.255 ns
+     - ``cand_data`` 0.255 ns
+   * - Router violations, IR drop (top VDD)
+     - 0, 0.274%
+     - 0, 0.274%
+
+The flat figure moves more than the stage's own, because the flat session picks the register that the top's output delays
+count from at the mean arrival of all registers, the partitions' included: on this layout it picked a flip-flop of
+``u_mask_eval_3`` itself, whose clock shares most of the tree with the launching flip-flop's (0.547 ns of clock reconvergence
+pessimism, against 0.353 ns before), so of the 0.390 ns that the port gained, 0.196 ns is the route and 0.194 ns that choice.
+The stage's own session counts from a register of the top, as the top's sign-off does, and that figure (0.198 ns gained)
+is the one that the repair aimed at.
+
+The whole sign-off runs of the new layout (``signoff run signoff/l0tp_top.toml -j 8 --record``, 25 min, and
+``signoff/l0tp_top_eco.toml -j 8 --record``, 26 min) ended::
+
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS l0tp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS l0tp_top_eco: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with the goals read as ``placed_cells`` 41748 (at most 42000), ``setup_slack_ns`` 0.23183 (at least 0.2), ``hold_slack_ns``
+0.14907 (at least 0.1), ``top_own_power_mw`` 60.654 (at most 61.09) and ``clock_skew_ns`` 0.28475 (at most 0.4), the same
+in both. The flat checks passed on each run's extraction (``make checks``, ``make eco-checks-flat``). With the frozen
+partition: setup +0.217 ns, hold +0.149 ns, latest clock arrival 6.260 ns, skew 0.310 ns, closest port groups
+``ring_in_data`` 0.341 ns inside its max budget and ``cand_data`` 0.255 ns above its min bound. With the ECO partition in all
+four places: setup +0.208 ns, hold +0.149 ns, latest clock arrival 6.316 ns, skew 0.363 ns, ``ring_in_data`` 0.305 ns,
+``cand_data`` 0.252 ns and ``scan_out`` 0.388 ns. Every other project check and ECO check passed on this layout as well
+(floorplan, layers, four-state run, scan shift, equivalence, unit benches, abstract; the ECO's unit, views, changes,
+equivalence and scan shift). The repeater count (``make l0tp_top-repeaters``) gives 9,818 in series against 3,345 needed.
+
 What stays open
 ---------------
 
 - The hold buffers are coarse at the fast corner, so the closest input came out 0.055 ns above the aim of 0.20 ns (flat);
   a finer choice of delay cells was not tried.
 - The stage aims at the min side of the inputs only; every output already kept more than 0.3 ns on that side.
-- ``scan_out`` has no budgeted arc in any view (a false path in the functional SDC), so nothing in the flow keeps its max
-  budget; with the ECO partition it stands 0.108 ns inside (see above).
+- The scan outputs are held to their budget only from the routed layout on; placement, tree and routing stages read no
+  shift-mode budget, and a different layout could come to this stage with more to mend than sizes can give.
+- The budgeted view of the placement, tree and routing stages multiplies its raised clock-to-output delays by the top's late
+  derate of 1.05, which holds the functional outputs 0.24 to 0.37 ns stricter than their budgets (*Partition port budgets*,
+  section *Budgeted timing view*); it was left so, to keep the layout's earlier stages as they were.

@@ -2,7 +2,7 @@ name,figure,value
 l0tp_top,bench_candidate_interval_cycles,2
 l0tp_top,bench_input_stall_cycles,0
 l0tp_top,bench_latency_max_cycles,14
-l0tp_top,cell_area_um2,569325
+l0tp_top,cell_area_um2,569312
 l0tp_top,core_area_um2,6.85879e+06
 l0tp_top,die_area_um2,6.9732e+06
 l0tp_top,excepted_endpoints,6734
@@ -11,15 +11,15 @@ l0tp_top,hold_slack_ns,0.149068
 l0tp_top,max_delays_ns,9.62
 l0tp_top,period_ns,9.62
 l0tp_top,power_mw,196.141
-l0tp_top,setup_slack_ns,0.231169
+l0tp_top,setup_slack_ns,0.231828
 l0tp_top,synth_cells,30879
 l0tp_top,timed_endpoints,40076
-l0tp_top,top_own_power_mw,60.6529
-l0tp_top,wire_length_um,4.51843e+06
+l0tp_top,top_own_power_mw,60.6536
+l0tp_top,wire_length_um,4.51859e+06
 l0tp_top_eco,bench_candidate_interval_cycles,2
 l0tp_top_eco,bench_input_stall_cycles,0
 l0tp_top_eco,bench_latency_max_cycles,14
-l0tp_top_eco,cell_area_um2,569325
+l0tp_top_eco,cell_area_um2,569312
 l0tp_top_eco,core_area_um2,6.85879e+06
 l0tp_top_eco,die_area_um2,6.9732e+06
 l0tp_top_eco,excepted_endpoints,6734
@@ -28,11 +28,11 @@ l0tp_top_eco,hold_slack_ns,0.149068
 l0tp_top_eco,max_delays_ns,9.62
 l0tp_top_eco,period_ns,9.62
 l0tp_top_eco,power_mw,196.368
-l0tp_top_eco,setup_slack_ns,0.231169
+l0tp_top_eco,setup_slack_ns,0.231828
 l0tp_top_eco,synth_cells,30879
 l0tp_top_eco,timed_endpoints,40076
-l0tp_top_eco,top_own_power_mw,60.6529
-l0tp_top_eco,wire_length_um,4.51843e+06
+l0tp_top_eco,top_own_power_mw,60.6537
+l0tp_top_eco,wire_length_um,4.51859e+06
 mask_eval,bench_candidate_interval_cycles,2
 mask_eval,bench_input_stall_cycles,0
 mask_eval,bench_latency_max_cycles,14
