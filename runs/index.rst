@@ -503,3 +503,12 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 41,748 cells; closest port max side 0.341 ns (ECO: 0.305 ns, ``scan_out`` 0.388 ns), min side 0.255 ns (ECO:
        0.252 ns); flat skew 0.310 ns
+   * - ``make signoff`` from a clone of 8467619, the release 1.2 top (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - all four configurations PASS (29, 31, 30, 31 passed); every check passes; 88 min (99 with the first build)
+     - +0.217 (flat)
+     - 0
+     - +0.149 (flat)
+     - 0
+     - 0
+     - 41,748 cells at the top; closest port 0.341 ns (ECO: 0.305 ns) max side, 0.255 ns (ECO: 0.252 ns) min side

@@ -1,6 +1,53 @@
 Sign-off from a fresh clone
 ===========================
 
+Clone of 8467619 (release 1.2, scan outputs held to their shift budget)
+-------------------------------------------------------------------------
+
+A clone of commit 8467619 was made with ``build/`` a link to an empty folder, and ``make mask_eval-gds l0tp_top-gds
+eco-l0tp_top-gds`` built both levels and the ECO from synthesis to GDS in it (11 min). Its final DEF files of the top, the
+partition and the ECO partition, and the top's routed DEF, were the same, byte for byte, as the working tree's, which its
+sign-off runs with ``--record`` had judged. ``make signoff`` then ran in it with no other sign-off run on the machine: a whole
+sign-off of the frozen partition, the top, the ECO partition and the top around it, then every project check. It ended after
+88 minutes, and ``build/signoff/verdicts.txt`` read::
+
+  mask_eval: SIGNOFF PASS
+  l0tp_top: SIGNOFF PASS
+  mask_eval_eco: SIGNOFF PASS
+  l0tp_top_eco: SIGNOFF PASS
+  mask_eval-check-floorplan: pass
+  l0tp_top-check-floorplan: pass
+  check-flat-timing: pass
+  check-clock-tree: pass
+  check-port-budgets: pass
+  check-layers: pass
+  check-ir-split: pass
+  check-xprop: pass
+  check-scan-shift: pass
+  check-equiv: pass
+  unit: pass
+  check-abstract-release: pass
+  eco-unit: pass
+  eco-views: pass
+  eco-changes: pass
+  eco-check-equiv: pass
+  eco-check-scan-shift: pass
+  eco-checks-flat: pass
+
+Sign-off's record check found every main figure of each level within 2% of ``runs/signoff.csv``, and the top's goals of
+release 1.2 passed in both top configurations::
+
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS mask_eval_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+  SIGNOFF PASS l0tp_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+The checks gave the working tree's figures. Flat, with the frozen partition: setup +0.217 ns, hold +0.149 ns, latest clock
+arrival 6.260 ns, skew 0.310 ns, ``scan_out`` 13.367 ns against 14.0 ns in shift mode; with the ECO partition in all four
+places: setup +0.208 ns, hold +0.149 ns, latest 6.316 ns, skew 0.363 ns, ``scan_out`` 13.612 ns against 14.0 ns,
+``ring_in_data`` 3.495 ns against 3.8 ns and ``cand_data`` 0.252 ns above its min bound, so every port group stays at least
+0.15 ns inside its budget in all four places with either partition.
+
 Clone of f407015 (release 1.2, inputs held above their min budgets)
 --------------------------------------------------------------------
 
