@@ -1,21 +1,22 @@
 Release 1.2
 ===========
 
-Release 1.2 of Kajaani-L0TP is commit 2edb74f: release 1.1 with the top laid out again to take out the repeaters that
-serve nothing, with its clock balanced on the global routes, and with a stage on the routed layout that holds the partitions'
-inputs above their min budgets. The top's layout is the one that ``make`` builds from commit b552642; the commits after it
-change documents, comments and the placed-cell report only. In ``make signoff`` from a clone of commit f407015 all four
-configurations reach ``SIGNOFF PASS`` and every project check passes, and in the same clone at commit 3295d32, which changes
-only documents, ``signoff run --release`` passes on each of the four (*Sign-off from a fresh clone*). Every target of the
-release is met for the frozen design; with the ECO partition, ``scan_out`` of one place stands 0.108 ns inside its budget,
-under the 0.15 ns read for the frozen design (*What stays open*).
+Release 1.2 of Kajaani-L0TP is release 1.1 with the top laid out again to take out the repeaters that serve nothing, with its
+clock balanced on the global routes, and with a stage on the routed layout that holds the partitions' inputs above their min
+budgets and their scan outputs inside their shift budget. The top's layout is the one that ``make`` builds from commit 08fdf4f;
+the commits after it change documents only. In ``make signoff`` from a clone of commit 8467619 all four configurations reach
+``SIGNOFF PASS`` and every project check passes, and in the same clone at commit 3e9c81a, which adds only that run's record,
+``signoff run --release`` passes on each of the four (*Sign-off from a fresh clone*). Every target of the release is met, for
+the frozen design and with the ECO partition.
 
-Two earlier records of release 1.2 stay buildable from their commits. The first, commit 7c254a7 (the top's layout of commit
-404fd5c), met every target but the clock skew through both levels (0.420 ns against 0.4 ns); the record *Top level: repeaters
-and area recovery* keeps its figures. The second, commit f541f8f (the layout of commit 0ae6ea6), met them on the max side of
-the partition budgets, but on the min side ``rst_n`` stood 0.037 ns above its bound, ``cand_data`` 0.105 ns and ``scan_in``
-(shift) 0.119 ns, against the 0.15 ns that the release asks of every port group; *Top level: partition inputs on the min side*
-keeps its figures.
+Three earlier records of release 1.2 stay buildable from their commits. The first, commit 7c254a7 (the top's layout of
+commit 404fd5c), met every target but the clock skew through both levels (0.420 ns against 0.4 ns); the record *Top level:
+repeaters and area recovery* keeps its figures. The second, commit f541f8f (the layout of commit 0ae6ea6), met them on the max
+side of the partition budgets, but on the min side ``rst_n`` stood 0.037 ns above its bound, ``cand_data`` 0.105 ns and
+``scan_in`` (shift) 0.119 ns, against the 0.15 ns that the release asks of every port group. The third, commit 2edb74f (the
+layout of commit b552642), met every target for the frozen design, but with the ECO partition ``scan_out`` of
+``u_mask_eval_3`` stood 0.108 ns inside its budget. *Top level: partition inputs on the min side* keeps the figures of the
+second and third, and *Sign-off from a fresh clone* the third's fresh-clone and release runs.
 
 Release 1.1 (commit b31760e) and release 1.0 (commit 0dece60) stay as they were, with their own notes, and build from their
 commits.
@@ -59,6 +60,14 @@ which the views leave out), repairs hold on the routes extracted as sign-off ext
 203 hold buffers, every routed cell left where it stood (*Top level: partition inputs on the min side*; *Partition port
 budgets*, section *Hold-budgeted views*).
 
+The partitions' scan outputs have a budget in shift mode alone, which the functional views, written with ``scan_out`` as a
+false path, do not carry, so nothing in the flow held the top to it, and with the ECO partition the route from
+``u_mask_eval_3`` to ``scan_out[3]`` came within 0.108 ns of it. The same stage now reads, in shift mode's slow scene, a copy
+of the slow view in which ``scan_out`` leaves at its shift budget (divided by the top's late derate, which the timer
+multiplies it by), and repairs setup by cell sizes alone at 0.20 ns before it repairs hold. One cell of that route was made
+smaller and faster (``bufbuf_16`` to ``clkbuf_16``); the port now keeps 0.633 ns with the frozen partition and 0.388 ns with
+the ECO partition (*Partition port budgets*, section *Shift-budgeted view*).
+
 The repeater spacing at the slow corner is derived in *Top-level floorplan*, section *Repeaters*, and two scripts were added:
 ``scripts/repeater_spacing.py`` (the spacing from the extraction rules and the slow Liberty) and ``scripts/repeaters.py``
 (``make l0tp_top-repeaters``: the top's repeaters by net group and region against what their spans need, and their
@@ -85,7 +94,7 @@ release 1.1's, since its layouts are the same.
    * - Placed cells at the top, at most 42,000
      - 53,080
      - 41,989
-     - 41,750 (99,290 with the partitions)
+     - 41,748 (99,288 with the partitions)
    * - The top's own power on the sustained workload, typical corner (estimate), no higher than release 1.1's
      - 61.09 mW
      - 60.71 mW
@@ -93,7 +102,7 @@ release 1.1's, since its layouts are the same.
    * - Setup slack, sign-off and flat, at least +0.20 ns
      - +0.261 / +0.258 ns
      - +0.269 / +0.269 ns
-     - +0.231 / +0.216 ns
+     - +0.232 / +0.217 ns
    * - Hold slack, sign-off and flat, at least +0.10 ns
      - +0.131 / +0.131 ns
      - +0.118 / +0.118 ns
@@ -105,11 +114,11 @@ release 1.1's, since its layouts are the same.
    * - Clock skew through both levels, at most 0.4 ns
      - 0.301 ns
      - 0.420 ns, missed
-     - 0.310 ns (0.284 ns at the top's registers, sign-off)
+     - 0.310 ns (0.285 ns at the top's registers, sign-off)
    * - Every partition port group at least 0.15 ns inside its budget, all four places: max side
      - closest ``cand_data``, 0.205 ns
      - closest ``scan_out`` (shift), 0.158 ns
-     - closest ``scan_out`` (shift), 0.243 ns
+     - closest ``ring_in_data``, 0.341 ns (``scan_out``, shift: 0.633 ns)
    * - The same, min side (fast corner)
      - closest ``cand_data``, 0.118 ns
      - closest ``rst_n``, 0.099 ns
@@ -124,20 +133,21 @@ release 1.1's, since its layouts are the same.
      - 0.274%
 
 The ECO partition is release 1.1's (setup +0.703 ns, hold +0.107 ns, 4.83% of its cells changed), and the top around it is
-release 1.2's layout. ``l0tp_top_eco`` reaches ``SIGNOFF PASS`` (30 passed) with setup +0.231 ns and hold +0.149 ns, and the
-ECO's flat checks pass with the ECO partition in all four places: setup +0.207 ns, hold +0.149 ns, latest clock arrival
-6.316 ns, skew 0.363 ns, ``cand_data`` 0.252 ns above its min bound, and ``scan_out`` 13.892 ns against its 14.0 ns budget as
-the closest port (0.108 ns inside, 13.81 ns on the layout of f541f8f). The top's path from that pin is the same cells with the
-same arrival on both layouts; the register that the budget's reference clock point picks at the mean arrival changed, and with
-it the clock reconvergence pessimism (0.308 to 0.223 ns). With the frozen partition that port keeps 0.243 ns.
+release 1.2's layout. ``l0tp_top_eco`` reaches ``SIGNOFF PASS`` (30 passed, goals 9 of 9) with setup +0.232 ns and hold
++0.149 ns, and the ECO's flat checks pass with the ECO partition in all four places: setup +0.208 ns, hold +0.149 ns, latest
+clock arrival 6.316 ns, skew 0.363 ns, every port group at least 0.15 ns inside its budget: closest ``ring_in_data`` 0.305 ns
+(max side), ``cand_data`` 0.252 ns (min side) and ``scan_out`` 0.388 ns (13.612 ns against its 14.0 ns budget; 13.892 ns on
+the layout of the third record).
 
 What stays open
 ---------------
 
-- With the ECO partition, ``scan_out`` of ``u_mask_eval_3`` stands 0.108 ns inside its budget (shift mode), under the
-  0.15 ns that the release reads for the frozen design. No view carries a budgeted arc for ``scan_out`` (a false path in the
-  functional SDC), so nothing in the flow keeps it.
-- 6,467 repeaters stand above what the spans need on the release layout (9,812 in series against 3,345), most of them in the
+- The scan outputs are held to their shift budget only from the routed layout on, by sizes; placement, tree and routing read
+  no shift-mode budget, so a different layout could come to that stage with more to mend than sizes can give.
+- The budgeted view of placement, tree and routing has its raised clock-to-output delays multiplied by the top's late derate
+  of 1.05, which holds the functional outputs 0.24 to 0.37 ns stricter than their budgets; it was left so, to keep those
+  stages as they were (*Partition port budgets*, section *Budgeted timing view*).
+- 6,473 repeaters stand above what the spans need on the release layout (9,818 in series against 3,345), most of them in the
   slew repair's trees; no placement plan for the builder and resolver was laid out.
 - The clock balance chooses among four cell sizes, so a group can stay up to about 0.1 ns from its target; a cell ahead of a
   branch, as the partitions get, was not tried for the strips.

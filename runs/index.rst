@@ -512,3 +512,12 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 0
      - 41,748 cells at the top; closest port 0.341 ns (ECO: 0.305 ns) max side, 0.255 ns (ECO: 0.252 ns) min side
+   * - ``signoff run --release`` on the four configurations, clone at 3e9c81a (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - all four PASS (31, 31, 29, 30 passed); 67 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the layouts of the fresh-clone run of 8467619

@@ -48,6 +48,18 @@ places: setup +0.208 ns, hold +0.149 ns, latest 6.316 ns, skew 0.363 ns, ``scan_
 ``ring_in_data`` 3.495 ns against 3.8 ns and ``cand_data`` 0.252 ns above its min bound, so every port group stays at least
 0.15 ns inside its budget in all four places with either partition.
 
+Release runs
+~~~~~~~~~~~~
+
+On the same layouts, in the same clone brought to commit 3e9c81a, which adds only the record above, ``signoff run
+--release -j 8`` then ran once on each of the four configurations, one at a time, the two top configurations first (26 min
+38 s, 26 min 44 s, 6 min 12 s, 7 min 7 s), each ending with exit code 0::
+
+  SIGNOFF PASS l0tp_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS l0tp_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS mask_eval: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS mask_eval_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+
 Clone of f407015 (release 1.2, inputs held above their min budgets)
 --------------------------------------------------------------------
 
