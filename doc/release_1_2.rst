@@ -1,13 +1,13 @@
 Release 1.2
 ===========
 
-Release 1.2 of Kajaani-L0TP is release 1.1 with the top laid out again to take out the repeaters that serve nothing, with its
-clock balanced on the global routes, and with a stage on the routed layout that holds the partitions' inputs above their min
-budgets and their scan outputs inside their shift budget. The top's layout is the one that ``make`` builds from commit 08fdf4f;
-the commits after it change documents only. In ``make signoff`` from a clone of commit 8467619 all four configurations reach
-``SIGNOFF PASS`` and every project check passes, and in the same clone at commit 3e9c81a, which adds only that run's record,
-``signoff run --release`` passes on each of the four (*Sign-off from a fresh clone*). Every target of the release is met, for
-the frozen design and with the ECO partition.
+Release 1.2 of Kajaani-L0TP is commit 3b0105e: release 1.1 with the top laid out again to take out the repeaters that serve
+nothing, with its clock balanced on the global routes, and with a stage on the routed layout that holds the partitions' inputs
+above their min budgets and their scan outputs inside their shift budget. The top's layout is the one that ``make`` builds from
+commit 08fdf4f; the commits after it change documents only. In ``make signoff`` from a clone of commit 8467619 all four
+configurations reach ``SIGNOFF PASS`` and every project check passes, and in the same clone at commit 3e9c81a, which adds only
+that run's record, ``signoff run --release`` passes on each of the four (*Sign-off from a fresh clone*). Every target of the
+release is met, for the frozen design and with the ECO partition.
 
 Three earlier records of release 1.2 stay buildable from their commits. The first, commit 7c254a7 (the top's layout of
 commit 404fd5c), met every target but the clock skew through both levels (0.420 ns against 0.4 ns); the record *Top level:

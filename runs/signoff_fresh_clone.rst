@@ -167,7 +167,7 @@ byte, and ``make l0tp_top-check-floorplan`` passed (18 passed, 0 failed). No who
 ``signoff run --release`` was not run on this layout.
 
 Clone of 4c15b8d (first record of release 1.2)
----------------------------------------------
+----------------------------------------------
 
 A clone of commit f623145 was made with ``build/`` a link to an empty folder, and ``make mask_eval-gds l0tp_top-gds
 eco-l0tp_top-gds`` built both levels and the ECO from synthesis to GDS in it (8 min 24 s), while the working tree's last
