@@ -474,6 +474,83 @@ def case_refchange(folder, masks_per_part):
     return builder.finish(folder, notes)
 
 
+def case_refswitch(folder, masks_per_part):
+    builder = CaseBuilder("refswitch", 67, masks_per_part)
+    rng = builder.random
+    start = 0x00000d20
+    references = (2, 5, 6, 0)
+    late_header = 130
+
+    # frames that the leading streams have closed at each barrier, and the last frame
+    leads = (5, 9, 12)
+    last = 15
+    lag = {detector: 0 for detector in range(NUM_DETECTORS)}
+    lag[references[0]] = 2
+    lag[references[2]] = 1
+    builder.control(1, references[0])
+    builder.mask(0, {1: (0x0001, 0, -60, 60, 1)}, priority=4)
+    autopass_mask(builder)
+
+    # each switch applies from the frame after the newest one opened at its barrier
+    def reference_of(index):
+        return references[sum(index > lead for lead in leads)]
+
+    contents = []
+    for index in range(last + 1):
+        reference = reference_of(index)
+        primitives = {reference: builder.random_primitives(rng.randint(1, 3), flags=(1, 2, 3))}
+        for detector in range(NUM_DETECTORS):
+            if detector == reference:
+                continue
+            hits = [primitive(rng.choice((1, 2)), data >> 16 & 0xFF, min(255, (data >> 24) + rng.randint(0, 40)))
+                    for data in primitives[reference] if rng.random() < 0.6]
+            hits += builder.random_primitives(rng.randint(0, 2), flags=(1, 2))
+            primitives[detector] = sorted(hits, key=lambda data: data >> 16 & 0xFF)
+        contents.append(primitives)
+
+    # A lagging stream sends one unrelated start-up header for each frame of lag,
+    # so that every stream reaches a barrier after the same number of packets.
+    packets_at = []
+    for detector in range(NUM_DETECTORS):
+        builder.tail(detector)
+        for offset in range(lag[detector]):
+            builder.packet(detector, start + 0x1000 + 2 * offset, [])
+        builder.packet(detector, start - 1, [])
+        index = 0
+        counts = []
+        for lead in leads + (last + lag[detector],):
+            while index <= lead - lag[detector]:
+                header_gap = 0
+                if detector == references[0] and index == leads[0]:
+                    # old reference: its next frame's header comes after the new reference has opened frame S
+                    header_gap = late_header
+                if detector == references[2] and index == leads[2]:
+                    # old reference one frame behind: a repeated header, then a skip that closes frame S - 1 as empty
+                    builder.packet(detector, start + index - 1, builder.random_primitives(2, flags=(1,)))
+                    index += 1
+                    header_gap = late_header
+                builder.packet(detector, start + index, contents[index][detector], header_gap=header_gap)
+                index += 1
+            counts.append(sum(last for _, last, _ in builder.case.streams[detector]))
+        packets_at.append(counts)
+    if any(counts[:len(leads)] != packets_at[0][:len(leads)] for counts in packets_at):
+        raise ModelError(f"refswitch: streams reach the barriers after different packet counts {packets_at}")
+
+    for phase, packets in enumerate(packets_at[0][:len(leads)]):
+        builder.barrier(packets)
+        builder.read(0, STATUS)
+        builder.read(0, FRAME)
+        builder.control(1, references[phase + 1])
+        builder.read(0, CONTROL)
+    builder.final_counters()
+    notes = [f"reference detectors {', '.join(str(detector) for detector in references)} in turn, switched at "
+             f"frames {', '.join(f'{start + lead + 1:08x}' for lead in leads)}",
+             f"at every barrier stream {references[0]} lags two frames and stream {references[2]} one frame",
+             f"stream {references[0]} sends the header of frame {start + leads[0]:08x} {late_header} cycles late, "
+             f"stream {references[2]} closes frame {start + leads[2]:08x} as empty after a repeated header"]
+    return builder.finish(folder, notes)
+
+
 def case_scrub(folder, masks_per_part):
     builder = CaseBuilder("scrub", 71, masks_per_part)
     start = 0x00000a00
@@ -982,6 +1059,7 @@ CASE_FUNCTIONS = {
     "errors": case_errors,
     "overflow": case_overflow,
     "refchange": case_refchange,
+    "refswitch": case_refswitch,
     "scrub": case_scrub,
     "chunks": case_chunks,
     "ring": case_ring,
