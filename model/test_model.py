@@ -546,6 +546,55 @@ def test_enable_change_applies_from_frame_s():
     assert result.frames[3].trailer & FLAG_DISABLED
 
 
+def lagging_start(scenario, lag):
+    # unrelated start-up headers let a stream reach a barrier with the others' packet count but fewer frames
+    for detector in range(NUM_DETECTORS):
+        scenario.tail(detector, 1)
+        for offset in range(lag.get(detector, 0)):
+            scenario.packet(detector, START + 0x100 + 2 * offset, [])
+        scenario.packet(detector, START - 1, [])
+
+
+def test_old_reference_stream_never_waits_for_the_new_one():
+    scenario = builder()
+    scenario.control(1, 2)
+    scenario.mask(15, enable=0, autopass=1)
+    lagging_start(scenario, {1: 2, 2: 1})
+    frames(scenario, [{2: [primitive(2, 10, index)], 5: [primitive(5, 20, index)]} for index in range(6)])
+    # Stream 1 has closed START, stream 2 START + 1 and the others START + 2, so the
+    # switch applies from START + 3. Stream 1 then opens START + 3 before stream 2
+    # asks for START + 2.
+    scenario.barrier(5)
+    scenario.read(0, FRAME)
+    scenario.control(1, 5)
+    result = run(scenario)
+    assert response_data(result.responses[-2]) == START + 2
+    references = [[value & 0xFFFF for value in item.records] for item in result.frames]
+    assert references == [[2], [2], [2], [5], [5], [5]]
+
+
+def test_old_reference_one_behind_closes_frame_s_minus_1_as_empty():
+    scenario = builder()
+    scenario.control(1, 6)
+    scenario.mask(15, enable=0, autopass=1)
+    lagging_start(scenario, {6: 1})
+    contents = [{0: [primitive(0, 10, index)], 6: [primitive(6, 20, index)]} for index in range(5)]
+    for index, content in enumerate(contents):
+        for detector in range(NUM_DETECTORS):
+            if (detector, index) == (6, 2):
+                # a repeated header, then frame START + 3 closes START + 2 as empty
+                scenario.packet(6, START + 1, [primitive(6, 30, 0)])
+                continue
+            scenario.packet(detector, START + index, content.get(detector, []))
+    scenario.barrier(5)
+    scenario.control(1, 0)
+    result = run(scenario)
+    references = [[value & 0xFFFF for value in item.records] for item in result.frames]
+    assert references == [[6], [6], [], [0], [0]]
+    assert result.frames[2].trailer == trailer(START + 2, 0, 0, FLAG_EMPTY | FLAG_DROPPED)
+    assert result.counters["packet_errors"][6] == 2
+
+
 def test_barrier_before_start_is_a_deadlock():
     scenario = builder()
     for detector in range(NUM_DETECTORS):
