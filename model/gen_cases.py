@@ -187,8 +187,9 @@ def case_resetbase(folder, masks_per_part):
 def case_workload(folder, masks_per_part):
     builder = CaseBuilder("workload", 23, masks_per_part)
     start = 0x00012340
-    frames = 12
+    frames = 14
     reference = 2
+    references_per_frame = WORKLOAD_PERIOD // 2
     builder.control(1, reference)
     mask_random = random.Random(5)
     for mask in range(builder.num_masks - 1):
@@ -205,11 +206,21 @@ def case_workload(folder, masks_per_part):
     for detector in range(NUM_DETECTORS):
         builder.tail(detector, 5)
         builder.packet(detector, start - 1, builder.random_primitives(20))
+
+    # Every stream but the reference fills each frame with one beat per cycle.
+    # The reference packet takes the second half of the frame and ends with the others.
+    idle = WORKLOAD_PERIOD - 1 - references_per_frame
     for frame in range(start, start + frames):
-        references = builder.random_primitives(320, flags=flags)
+        references = builder.random_primitives(references_per_frame, flags=flags)
         for detector in range(NUM_DETECTORS):
+            if detector == reference and frame == start:
+                # the start header is held until all streams have found their first frame, so wait after it
+                builder.beat(detector, frame, 0)
+                for index, data in enumerate(references):
+                    builder.beat(detector, data, index == len(references) - 1, idle if index == 0 else 0)
+                continue
             if detector == reference:
-                builder.packet(detector, frame, references, header_gap=WORKLOAD_PERIOD - 2 * 320 - 1, gap=1)
+                builder.packet(detector, frame, references, header_gap=idle)
                 continue
 
             # add hits near half of the references, as a particle crossing several detectors would
@@ -218,12 +229,16 @@ def case_workload(folder, masks_per_part):
                 if builder.random.random() < 0.5:
                     fine = min(255, max(0, (data >> 24) + builder.random.randint(-15, 15)))
                     primitives.append(primitive(1 << builder.random.randrange(4), data >> 16 & 0xFF, fine))
-            primitives += builder.random_primitives(599 - len(primitives), flags=flags)
+            primitives += builder.random_primitives(WORKLOAD_PERIOD - 1 - len(primitives), flags=flags)
             primitives.sort(key=lambda data: data >> 16 & 0xFF)
-            builder.packet(detector, frame, primitives, header_gap=WORKLOAD_PERIOD - 600, gap=0)
+            builder.packet(detector, frame, primitives)
     builder.final_counters()
-    notes = [f"{frames} frames every {WORKLOAD_PERIOD} cycles, reference detector {reference} with 320 primitives"]
-    return builder.finish(folder, notes, ["no_stall 1", f"latency_frames {frames}"])
+
+    # Back-to-back frames keep the builder busy, so only the start frame finds it idle.
+    notes = [f"{frames} frames of {WORKLOAD_PERIOD} cycles with every stream aligned, {WORKLOAD_PERIOD}-beat packets "
+             f"back to back, reference detector {reference} with {references_per_frame} primitives at one per cycle "
+             f"after {idle} idle cycles"]
+    return builder.finish(folder, notes, ["no_stall 1", "latency_frames 1"])
 
 
 def event(bin_index, reference_fine, hits, reference_ids=0x0001, extra_references=()):
