@@ -231,8 +231,14 @@ module prim_ingress
   assign is_ref = frame_ref_det == DETECTOR;
 
   // A new reference stream waits until the previous frame's reference stream
-  // has closed it, so the queue has one writer at a time.
-  assign ref_wait = is_ref & !slot_free[other] & !slot_ref_closed[other] & (slot_ref_det[other] != DETECTOR);
+  // has closed it, so the queue has one writer at a time. Only the previous
+  // frame counts: when the other slot holds the next frame, this stream is the
+  // old reference stream and must not wait for the new one.
+  logic [1:0]            previous_low;
+
+  assign previous_low = admit_low[1:0] - 2'd1;
+  assign ref_wait = is_ref & !slot_free[other] & !slot_ref_closed[other] & (slot_ref_det[other] != DETECTOR) &
+                    (slot_frame_bit[other] == previous_low[1]);
   assign grant = admit_try & slot_ok & !ref_wait;
 
   // queue back-pressure
