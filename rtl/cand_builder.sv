@@ -132,6 +132,25 @@ module cand_builder
     end
   end
 
+  // Copy the frame's number and flags when it starts. Frame control can then
+  // give the slot to the frame two later while this one's candidates and
+  // tokens are still in the pipeline.
+  logic [1:0][FRAME_W-1:0]    frame_q;
+  logic [1:0]                 enable_q;
+  logic [1:0]                 order_q;
+  logic [1:0]                 empty_q;
+  logic [1:0]                 dropped_q;
+
+  always_ff @(posedge clk) begin
+    if (do_start) begin
+      frame_q[head_slot] <= slot_frame[head_slot];
+      enable_q[head_slot] <= slot_enable[head_slot];
+      order_q[head_slot] <= slot_order[head_slot];
+      empty_q[head_slot] <= slot_empty[head_slot];
+      dropped_q[head_slot] <= slot_dropped[head_slot];
+    end
+  end
+
   // credits
   logic [CREDIT_W-1:0]        credit_take;
   logic [CREDIT_W-1:0]        credit_give;
@@ -198,7 +217,7 @@ module cand_builder
   logic [NUM_DET-1:0][CWORD_W-1:0] words;
 
   assign read_slot = stage_read_q[1] ? stage_slot_q[1] : stage_slot_q[2];
-  assign check_tag = stage_read_q[3] ? slot_frame[stage_slot_q[3]][TAG_W-1:0] : slot_frame[stage_slot_q[4]][TAG_W-1:0];
+  assign check_tag = stage_read_q[3] ? frame_q[stage_slot_q[3]][TAG_W-1:0] : frame_q[stage_slot_q[4]][TAG_W-1:0];
 
   for (genvar d = 0; d < NUM_DET; d++) begin : g_port
     cand_builder_capture u_capture (
@@ -248,6 +267,9 @@ module cand_builder
   assign end_after = stage_read_q[5] & stage_last_q[5];
   assign token_end_slot = stage_end_q[4] ? stage_slot_q[4] : stage_slot_q[5];
 
+  // Release the slot two cycles after the frame's last queue read. The reads
+  // of its last reference then reach the memories an edge before the frame
+  // two later can write the slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tok_valid_q <= 1'b0;
@@ -257,23 +279,23 @@ module cand_builder
     end else begin
       tok_valid_q <= stage_read_q[4] | stage_end_q[4] | end_after;
       tok_end_q <= !stage_read_q[4] & (stage_end_q[4] | end_after);
-      release_q <= stage_end_q[4] | end_after;
-      release_slot_q <= token_end_slot;
+      release_q <= (stage_read_q[0] & stage_last_q[0]) | stage_end_q[0];
+      release_slot_q <= stage_slot_q[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_read_q[4]) begin
       tok_ref_q <= ref_hold_q;
-      tok_frame_q <= slot_frame[stage_slot_q[4]];
+      tok_frame_q <= frame_q[stage_slot_q[4]];
       tok_count_q <= '0;
       tok_flags_q <= '0;
     end else begin
       tok_ref_q <= '0;
-      tok_frame_q <= slot_frame[token_end_slot];
+      tok_frame_q <= frame_q[token_end_slot];
       tok_count_q <= total_q[token_end_slot];
-      tok_flags_q <= {!slot_enable[token_end_slot], 1'b0, slot_dropped[token_end_slot], slot_empty[token_end_slot],
-                      slot_order[token_end_slot], overflow_q[token_end_slot]};
+      tok_flags_q <= {!enable_q[token_end_slot], 1'b0, dropped_q[token_end_slot], empty_q[token_end_slot],
+                      order_q[token_end_slot], overflow_q[token_end_slot]};
     end
   end
 
