@@ -3,6 +3,7 @@
 module l0tp_sync (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear,
   input  logic async_in,
   output logic sync_out
 );
@@ -12,6 +13,9 @@ module l0tp_sync (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
+    end else if (clear) begin
       stage_1 <= 1'b0;
       stage_2 <= 1'b0;
     end else begin

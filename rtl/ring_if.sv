@@ -33,12 +33,13 @@ module ring_if
   localparam int MSG_W = 8 * RING_BYTES;
 
   logic             either_rst_pin_n;
-  logic             ring_cross_rst_n;
-  // also sampled by the master
+  // also sampled by the ring side's view of the core
   /* verilator lint_off SYNCASYNCNET */
-  logic             core_cross_rst_n;
+  logic             ring_cross_rst_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic             core_cross_rst_n;
   logic             ring_side_up;
+  logic             core_side_up;
   logic [MSG_W-1:0] request_message;
   logic [MSG_W-1:0] response_message;
   logic             request;
@@ -54,8 +55,11 @@ module ring_if
   logic             core_idle_sync;
 
   // Either reset clears both halves of the crossing. Each half releases
-  // through a synchronizer of its own domain. The output serializer keeps
-  // the ring reset alone, so a started response is completed.
+  // through a synchronizer of its own domain. The handshake flops that a
+  // domain's own logic reads keep that domain's reset and are cleared
+  // synchronously while the other side is seen down, so a reset of one domain
+  // never clears a flop under the other's running logic. The output
+  // serializer keeps the ring reset alone, so a started response is completed.
   assign either_rst_pin_n = rst_pin_n & ring_rst_pin_n;
 
   l0tp_reset_sync u_ring_cross_rst_sync (
@@ -72,12 +76,21 @@ module ring_if
     .sync_rst_n  (core_cross_rst_n)
   );
 
-  // sample crossing reset for the master
+  // see each side's crossing reset from the other
   l0tp_sync u_ring_up_sync (
     .clk      (clk),
     .rst_n    (rst_n),
+    .clear    (1'b0),
     .async_in (core_cross_rst_n),
     .sync_out (ring_side_up)
+  );
+
+  l0tp_sync u_core_up_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .clear    (1'b0),
+    .async_in (ring_cross_rst_n),
+    .sync_out (core_side_up)
   );
 
   // ring side
@@ -98,7 +111,7 @@ module ring_if
   ring_if_serializer u_serializer (
     .ring_clk              (ring_clk),
     .rst_n                 (ring_rst_n),
-    .cross_rst_n           (ring_cross_rst_n),
+    .core_side_up          (core_side_up),
     .response_request_sync (response_request_sync),
     .response_message      (response_message),
     .response_ack          (response_ack),
@@ -112,7 +125,8 @@ module ring_if
   // handshake synchronizers
   l0tp_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (core_cross_rst_n),
+    .rst_n    (rst_n),
+    .clear    (!ring_side_up),
     .async_in (request),
     .sync_out (request_sync)
   );
@@ -120,20 +134,23 @@ module ring_if
   l0tp_sync u_request_ack_sync (
     .clk      (ring_clk),
     .rst_n    (ring_cross_rst_n),
+    .clear    (1'b0),
     .async_in (request_ack),
     .sync_out (request_ack_sync)
   );
 
   l0tp_sync u_response_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_cross_rst_n),
+    .rst_n    (ring_rst_n),
+    .clear    (!core_side_up),
     .async_in (response_request),
     .sync_out (response_request_sync)
   );
 
   l0tp_sync u_response_ack_sync (
     .clk      (clk),
-    .rst_n    (core_cross_rst_n),
+    .rst_n    (rst_n),
+    .clear    (!ring_side_up),
     .async_in (response_ack),
     .sync_out (response_ack_sync)
   );
@@ -141,6 +158,7 @@ module ring_if
   l0tp_sync u_idle_sync (
     .clk      (ring_clk),
     .rst_n    (ring_cross_rst_n),
+    .clear    (1'b0),
     .async_in (core_idle),
     .sync_out (core_idle_sync)
   );
@@ -149,7 +167,6 @@ module ring_if
   ring_if_master u_master (
     .clk               (clk),
     .rst_n             (rst_n),
-    .cross_rst_n       (core_cross_rst_n),
     .ring_side_up      (ring_side_up),
     .request_sync      (request_sync),
     .request_message   (request_message),

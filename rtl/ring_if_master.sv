@@ -5,7 +5,6 @@ module ring_if_master
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    cross_rst_n,
   input  logic                    ring_side_up,
 
   // request crossing, core half
@@ -106,8 +105,11 @@ module ring_if_master
   end
 
   // handshakes of the crossing
-  always_ff @(posedge clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_ack <= 1'b0;
+      response_request <= 1'b0;
+    end else if (!ring_side_up) begin
       request_ack <= 1'b0;
       response_request <= 1'b0;
     end else begin

@@ -5,7 +5,7 @@ module ring_if_serializer
 (
   input  logic                    ring_clk,
   input  logic                    rst_n,
-  input  logic                    cross_rst_n,
+  input  logic                    core_side_up,
 
   // response crossing, ring half
   input  logic                    response_request_sync,
@@ -36,8 +36,10 @@ module ring_if_serializer
   // take the held response when the serializer is free
   assign response_loaded = response_request_sync & !response_ack & !busy;
 
-  always_ff @(posedge ring_clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_ack <= 1'b0;
+    end else if (!core_side_up) begin
       response_ack <= 1'b0;
     end else if (response_loaded) begin
       response_ack <= 1'b1;

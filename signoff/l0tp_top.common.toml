@@ -83,13 +83,15 @@ modes = ["shift"]
 reason = "in shift mode scan_mode lets the reset pins drive the reset trees directly, so that the tester controls every asynchronous reset"
 
 # Handshake synchronizers of the ring crossing
-# Their flip-flops are cleared by the crossing resets, which either reset pin
+# The two whose outputs the master or the serializer reads keep their own
+# domain's reset and are cleared synchronously while the other side is seen
+# down. The others are cleared by the crossing resets, which either reset pin
 # asserts at once.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_if.u_collector.request"]
 to = ["u_ring_if.u_request_sync.*"]
-gated_by = ["u_ring_if.u_core_cross_rst_sync.*"]
+gated_by = ["u_ring_if.u_ring_up_sync.*"]
 reason = "request of a collected ring message, held until its acknowledge, into clk"
 
 [[crossing]]
@@ -103,14 +105,14 @@ reason = "acknowledge of a ring message, a level held until the request falls, i
 scheme = "synchroniser"
 from = ["u_ring_if.u_master.response_request"]
 to = ["u_ring_if.u_response_sync.*"]
-gated_by = ["u_ring_if.u_ring_cross_rst_sync.*"]
+gated_by = ["u_ring_if.u_core_up_sync.*"]
 reason = "request of a response, held until its acknowledge, into ring_clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_if.u_serializer.response_ack"]
 to = ["u_ring_if.u_response_ack_sync.*"]
-gated_by = ["u_ring_if.u_core_cross_rst_sync.*"]
+gated_by = ["u_ring_if.u_ring_up_sync.*"]
 reason = "acknowledge of a response, a level held until the request falls, into clk"
 
 [[crossing]]
