@@ -114,6 +114,7 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at up to 104 MHz and ``ring_clk`` at up to 20 MHz, with no phase relation. Both must run while their reset is low.
+You can stop ``ring_clk`` while ``ring_rst_n`` is high.
 
 Each reset is asserted asynchronously and released by a synchronizer in its own domain two edges later. The minimum lengths are:
 
@@ -126,7 +127,8 @@ Each reset is asserted asynchronously and released by a synchronizer in its own 
    * - ``rst_n``
      - 4 cycles of ``clk``
      - The partitions take the core reset as a registered synchronous input and must see it for at least one edge. The
-       ``ring_clk`` side is cleared at once, because its reset synchronizer asserts asynchronously.
+       ``ring_clk`` side needs no longer pulse, because its crossing reset synchronizer asserts asynchronously and releases
+       only two ``ring_clk`` edges after ``rst_n`` rises.
    * - ``ring_rst_n``
      - 4 cycles of ``ring_clk`` and 4 cycles of ``clk``
      - The ring crossing's core half is cleared through a synchronizer in the ``clk`` domain.
@@ -134,7 +136,8 @@ Each reset is asserted asynchronously and released by a synchronizer in its own 
 A reset of ``clk`` alone (``rst_n``) clears the whole core: ingress, frame slots, the reference queue, the candidate pipeline, the
 partitions, the registers of every station, the counters, the request FIFO and the output stage. It also clears both halves of the
 ring crossing and the ring input collector, so that a ring message that has not been fully passed to the stations is dropped whole.
-A response that has started on ``ring_out`` is still completed. A message in the stations is lost and gets no response.
+A response that has started on ``ring_out`` is still completed, and one that has not may be completed or lost. A message in the
+stations is lost and gets no response.
 
 A reset of ``ring_clk`` alone (``ring_rst_n``) clears the ring side: the input collector, the output serializer (a response in
 progress is cut off without ``ring_out_last``) and both halves of the crossing. A message that is already in the stations still
@@ -143,7 +146,8 @@ discarded, so every later response answers its own message.
 
 While a domain is in reset, and afterwards until the logic behind a port is ready, no port accepts a transfer:
 
-- ``prim<d>_tready`` is low from the start of ``rst_n`` until the memories are cleared (512 cycles after the release).
+- ``prim<d>_tready`` is low from the start of ``rst_n`` until the memories are cleared. The first beat can be taken at the 515th
+  ``clk`` edge after ``rst_n`` rises at the pin (two synchronizer edges, 512 clearing writes and the ready register).
 - ``ring_in_ready`` is low while either reset is asserted, and until both domains are out of reset and the core holds no message.
 - ``req_tvalid`` and ``ring_out_valid`` are low while their domain is in reset.
 
@@ -207,8 +211,9 @@ Frame numbers
 After a core reset and the memory clear, each stream discards beats up to and including the first ``tlast``, because the receivers
 are not reset with the block. A stream then takes a header H as its first frame only when the header of its previous packet was
 H - 1. The discarded tail has no header, so at least two packets pass before a stream has found its first frame. Packets before that are dropped. A stream that has found its first frame holds that header (``tready`` low) until all eight
-streams have found theirs. The start frame is the highest of the eight, and a stream whose held header is lower drops packets until
-it reaches the start frame.
+streams have found theirs. The start frame is the highest of the eight as unsigned numbers. A stream whose held header is behind it
+modulo 2^32 drops packets until it reaches the start frame, and one whose held header is ahead of it closes the frames in between
+as empty.
 
 From then on each stream expects frame E, starting at the start frame and counting up by one for each frame that it closes.
 Frame numbers compare modulo 2^32: H is ahead of E when (H - E) mod 2^32 lies in 1 to 2^31 - 1, and behind otherwise.
@@ -240,8 +245,8 @@ Admission and flow control
 
 Each detector memory holds two frame slots of 256 words, at address ``{F[0], bin}`` for frame F. A frame is admitted on a stream
 when its slot is free or already holds the same frame. A frame is complete when all eight streams have closed it, and the candidate
-builder reads complete frames in order. The slot is released after the builder's last read of that frame. So the streams run at
-most two frames apart.
+builder reads complete frames in order. The slot is released right after the builder issues the last queue read of that frame, and
+it is free two cycles after that read. So the streams run at most two frames apart.
 
 Each time a slot is reused, its stream clears one 32-bin segment of it while the frame is written, in write cycles that folding does
 not use, skipping the bins that the frame has already written. Each slot has its own segment counter, so every bin of a slot is
@@ -251,7 +256,10 @@ cleared at least once in every eight reuses, before its tag could alias. The str
 
 - from a core reset until the memory clear is done,
 - while a header waits for admission: its slot still holds an older frame, the start frame is not agreed yet, or the stream is the
-  new reference stream and the old one has not yet closed the previous frame (see Reference detector),
+  new reference stream and the old one has not yet closed the previous frame (see Reference detector). The stream has then taken
+  the header and at most two more beats, except before the start frame is agreed, when it holds the header at the pins,
+- after the final beat of a packet, until the stream has cleared its 32-bin segment of the frame's slot (only in a packet that
+  leaves fewer than 32 write cycles unused by folding),
 - on the reference stream, while the reference queue is full and holds entries of an older frame,
 - for up to four cycles after a header other than the expected frame number (start-up headers, drops, jumps), while the stream
   decides what the header means. An expected header is taken without a pause.
@@ -270,7 +278,7 @@ Reference detector and enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``CONTROL`` selects the reference detector and the global enable. Each frame takes the values that are in ``CONTROL`` when the
-first stream admits it (or closes it as empty). A write therefore applies from frame S, one more than the highest frame that any
+first stream admits it (or closes it as empty). A write therefore applies from frame S, one more than the newest frame that any
 stream has opened at the time of the write, on every stream alike. The old reference stream queues the frames below S and the new
 one the frames from S. The new reference stream holds the header of frame S until the old one has closed frame S - 1, so the queue
 never has two writers and its frames stay in order.
@@ -456,7 +464,8 @@ Top registers (station 0)
    * - 0x0001
      - ``STATUS``
      - RO
-     - 0: enable and 10:8: reference detector of the newest opened frame. 16: memories cleared. 17: start frame agreed.
+     - 0: enable and 10:8: reference detector of the newest opened frame, zero until the first frame opens after a core reset.
+       16: memories cleared. 17: start frame agreed.
    * - 0x0002
      - ``BUILD``
      - RO
@@ -464,7 +473,7 @@ Top registers (station 0)
    * - 0x0003
      - ``FRAME``
      - RO
-     - Highest frame number that any stream has opened
+     - Newest frame number that any stream has opened. Zero until the first frame opens after a core reset.
    * - 0x0010 + g
      - ``MASK_CFG`` g
      - RW
@@ -546,8 +555,8 @@ Where requests meet
      - The order is free at field granularity. Each candidate sees the old or the new value of each field, never a mix of bits
        of one field, but a candidate can see one field new and another old, also within one register (``MIN_MULT`` and
        ``MAX_MULT`` are compared in the same cycle, two cycles after ``LOW`` and ``HIGH``). Change masks with ``ENABLE`` off, or
-       accept this for the candidates in flight. Frames admitted after the write's response has left ``ring_out`` see the new
-       values.
+       accept this for the candidates in flight. Frames first admitted after the write's response has left ``ring_out`` see the
+       new values.
    * - A write of ``MASK_CFG`` g while mask g fires
      - The counter is cleared by the write. A firing at the same edge is lost from the count.
    * - A read and a write of one register
