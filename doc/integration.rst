@@ -95,9 +95,12 @@ low, and hold each reset for at least its minimum length from *Kajaani-L0TP inte
 
 Note these effects at the chip level:
 
-- ``prim<d>_tready`` stays low until the memories are cleared, 512 ``clk`` cycles after the core reset is released.
-- The receivers are not reset with the block. Each stream must send two packets with consecutive frame numbers before it starts,
-  and the block starts only when all eight streams have done so. A stream that sends nothing keeps the whole block from starting.
+- ``prim<d>_tready`` stays low until the memories are cleared (*Kajaani-L0TP interface*, section Clocks and resets).
+- The receivers are not reset with the block. After the memory clear each stream discards its first packet, or the rest of the one
+  in progress, and must then send two packets with consecutive frame numbers before it starts. The block starts only when all
+  eight streams have done so. A stream that sends nothing keeps the whole block from starting.
+- A stream whose frame numbers go back drops its packets until they reach the frame that it expects again, and the other streams
+  wait for it at their slots. A core reset does not shorten this.
 - After every core reset the first beat on ``req_tdata`` is a restart record, a one-beat packet with ``req_tlast`` and
   ``req_tuser`` set. The serializer should close any chunk in progress there and discard the interrupted frame.
 - A core reset loses a ring message that has reached the stations without a response. The ring master outside the block needs a
