@@ -193,12 +193,13 @@ bins that the new frame has already written. Each slot has its own segment count
 in any eight reuses, before a tag can alias. The stream closes the frame only once the segment is clear.
 
 The clearing fits in the frame. Folding writes at most one word per bin, that is 256 writes in a 665-cycle frame, which leaves at
-least 409 write cycles for the 32 clearing writes. A header therefore waits only for the builder to release its slot. Clearing
-the segment before admission instead would add 32 cycles to every frame, a 697-cycle period, which at the required rate is
-2.1 cycles per candidate and stalls every input.
+least 409 write cycles for the 32 clearing writes. In frames of 665 cycles a header therefore waits only for the builder to
+release its slot. Clearing the segment before admission instead would add 32 cycles to every frame, a 697-cycle period, which at
+the required rate is 2.1 cycles per candidate and stalls every input.
 
-The builder releases a slot after its last read of that frame, and a frame without reference primitives when its count is
-popped. The streams therefore run at most two frames apart, and no slot is written while the builder still reads it.
+The builder releases a slot right after it issues the last queue read of that frame, and a frame without reference primitives
+when its count is popped. The streams therefore run at most two frames apart, and no slot is written while the builder still
+reads it.
 
 Error handling
 --------------
@@ -221,13 +222,14 @@ will complete and drain. When the queue is full with entries of the stream's cur
 leaves the further primitives out of the queue. The queue can therefore never stop the frame that would drain it.
 
 Every such event is counted in a register of station 0 and flagged in the trailer of the frame concerned. No event stops the
-other streams.
+other streams, except frame numbers that go back: that stream drops its packets until they reach E again, and the others wait for
+it at their slots.
 
 Reference detector and enable
 -----------------------------
 
 Each frame takes the reference detector and the enable that ``CONTROL`` holds when the first stream admits the frame. A write
-therefore applies from frame S, one more than the highest frame that any stream has opened when the write arrives, on every
+therefore applies from frame S, one more than the newest frame that any stream has opened when the write arrives, on every
 stream alike. The old reference stream queues the frames below S and the new one the frames from S.
 
 The new reference stream holds its header of frame S until the old reference stream has closed frame S - 1. Without that hold,
