@@ -612,6 +612,35 @@ check-xprop: $(CHECKS)/xprop/files.f
 	@$(call check_simulation,$<,xprop_tb,$(CHECKS)/xprop/simulation.log,); \
 	$(call simulation_result,$(CHECKS)/xprop/simulation.log)
 
+# Reset domain crossings in the top's RTL
+# The RTL is elaborated and flattened with the test inputs held at their
+# functional value, and the check fails on a flip-flop that one reset clears
+# while it feeds, through logic, a flip-flop of its clock that the reset leaves
+# running. The partitions are flattened into the top, so that their registers
+# and the top's registers around them are seen together.
+RESET_CROSSINGS := $(CHECKS)/reset_crossings
+RESET_CROSSINGS_TIES := scan_mode scan_en scan_in
+RESET_CROSSINGS_OPTIONS := --design designs/l0tp_top.json --clock-gate sky130_fd_sc_hd__sdlclkp_1:CLK:GCLK \
+  --macro sky130_sram_2kbyte_1rw1r_32x512_8:clk0,clk1 --synchronizer l0tp_sync.stage_1 \
+  --synchronizer l0tp_reset_sync.stage_1
+
+# Elaborate the top for the check. $(1) sources, $(2) netlist
+reset_crossings_netlist = RESET_CROSSINGS_TOP=l0tp_top RESET_CROSSINGS_FILES="$(1)" \
+  RESET_CROSSINGS_LIBS="$(SLOW_CELL_LIB) $(SRAM_LIB)" RESET_CROSSINGS_TIES="$(RESET_CROSSINGS_TIES)" \
+  RESET_CROSSINGS_OUTPUT=$(2) yosys -c scripts/reset_crossings.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; \
+  grep '^reset_crossings: ' $(2).log
+
+# Judge a netlist and keep the report. $(1) netlist, $(2) report
+reset_crossings_report = $(PYTHON) scripts/reset_crossings.py $(1) $(RESET_CROSSINGS_OPTIONS) > $(2); \
+  status=$$?; cat $(2); test $$status -eq 0
+
+check-reset-crossings:
+	@mkdir -p $(RESET_CROSSINGS)
+	@$(call reset_crossings_netlist,$(call design_files,l0tp_top),$(RESET_CROSSINGS)/l0tp_top.json)
+	@$(call reset_crossings_report,$(RESET_CROSSINGS)/l0tp_top.json,$(RESET_CROSSINGS)/report.txt)
+
+.PHONY: check-reset-crossings
+
 # Unit testbenches of the partition, the resolver and the ring interface
 # Each runs in four states on the whole RTL and passes on its own PASS line
 # with no error line.
@@ -636,7 +665,7 @@ check-scan-shift: check-scan-shift-mask_eval check-scan-shift-l0tp_top
 check-equiv: check-equiv-mask_eval check-equiv-l0tp_top
 
 checks: check-flat-timing check-clock-tree check-port-budgets check-layers check-ir-split check-xprop check-scan-shift \
-  check-equiv
+  check-equiv check-reset-crossings
 
 .PHONY: flat-figures check-flat-timing check-clock-tree check-port-budgets check-layers check-ir-split check-xprop \
   check-scan-shift check-equiv checks
@@ -645,7 +674,8 @@ checks: check-flat-timing check-clock-tree check-port-budgets check-layers check
 BAD := $(CHECKS)/bad
 
 check-scripts-fail:
-	$(PYTHON) -m pytest -q scripts/test_checks.py scripts/test_repeaters.py scripts/test_repeater_spacing.py
+	$(PYTHON) -m pytest -q scripts/test_checks.py scripts/test_repeaters.py scripts/test_repeater_spacing.py \
+	  scripts/test_reset_crossings.py
 
 # The flat session without the top's parasitics
 check-flat-fails: mask_eval-export l0tp_top-export
@@ -692,9 +722,24 @@ check-equiv-fails: mask_eval-export
 	@$(call equiv_verdict,$(EQUIV)/mask_eval.damaged)
 	@echo "the equivalence check failed the damaged netlist, as it must"
 
-checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails eco-checks-fail
+# The top's RTL with one crossing of the ring interface put back on the
+# crossing reset
+check-reset-crossings-fails:
+	@mkdir -p $(BAD)/reset_crossings
+	$(PYTHON) tests/cases/checks/damage_rtl.py response-sync rtl $(BAD)/reset_crossings/rtl
+	@$(call reset_crossings_netlist,$(addprefix $(BAD)/reset_crossings/,$(call design_files,l0tp_top)),\
+	  $(BAD)/reset_crossings/l0tp_top.json)
+	@if $(PYTHON) scripts/reset_crossings.py $(BAD)/reset_crossings/l0tp_top.json $(RESET_CROSSINGS_OPTIONS) \
+	  > $(BAD)/reset_crossings/report.txt; then \
+	  cat $(BAD)/reset_crossings/report.txt; echo "the reset crossing check passed a damaged RTL"; exit 1; fi
+	grep -E '^ +hazard +ring_clk +u_ring_if.u_response_sync.stage_2 ' $(BAD)/reset_crossings/report.txt
+	@echo "the reset crossing check failed the damaged RTL, as it must"
 
-.PHONY: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails checks-fail
+checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails eco-checks-fail \
+  check-reset-crossings-fails
+
+.PHONY: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails checks-fail \
+  check-reset-crossings-fails
 
 # Sign-off of every level from a clean checkout
 #

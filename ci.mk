@@ -12,7 +12,8 @@ ci: ci-tests ci-function ci-early ci-layout ci-checks
 
 # Test the model, the check scripts and the units
 ci-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model scripts/test_checks.py scripts/test_repeaters.py scripts/test_repeater_spacing.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider model scripts/test_checks.py scripts/test_repeaters.py scripts/test_repeater_spacing.py \
+	  scripts/test_reset_crossings.py
 	$(MAKE) unit
 
 # Run the bench, coverage and mutants of each level
@@ -40,9 +41,10 @@ ci-layout: ci-flow
 	signoff run signoff/mask_eval.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/mask_eval-layout
 	signoff run signoff/l0tp_top.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/l0tp_top-layout
 
-# Run the project's own checks of the floorplan, scan, layers and equivalence
+# Run the project's own checks of the floorplan, scan, layers, equivalence and
+# reset crossings
 ci-checks: ci-flow
 	$(MAKE) mask_eval-check-floorplan l0tp_top-check-floorplan check-floorplan-fails
-	$(MAKE) check-layers check-xprop check-equiv
+	$(MAKE) check-layers check-xprop check-equiv check-reset-crossings
 
 .PHONY: ci ci-tests ci-function ci-flow ci-early ci-layout ci-checks
