@@ -722,17 +722,18 @@ check-equiv-fails: mask_eval-export
 	@$(call equiv_verdict,$(EQUIV)/mask_eval.damaged)
 	@echo "the equivalence check failed the damaged netlist, as it must"
 
-# The top's RTL with one crossing of the ring interface put back on the
-# crossing reset
+# The top's RTL with the request and response synchronizers of the ring
+# interface put back on the crossing reset
+BAD_CROSSINGS := $(BAD)/reset_crossings
 check-reset-crossings-fails:
-	@mkdir -p $(BAD)/reset_crossings
-	$(PYTHON) tests/cases/checks/damage_rtl.py response-sync rtl $(BAD)/reset_crossings/rtl
-	@$(call reset_crossings_netlist,$(addprefix $(BAD)/reset_crossings/,$(call design_files,l0tp_top)),\
-	  $(BAD)/reset_crossings/l0tp_top.json)
-	@if $(PYTHON) scripts/reset_crossings.py $(BAD)/reset_crossings/l0tp_top.json $(RESET_CROSSINGS_OPTIONS) \
-	  > $(BAD)/reset_crossings/report.txt; then \
-	  cat $(BAD)/reset_crossings/report.txt; echo "the reset crossing check passed a damaged RTL"; exit 1; fi
-	grep -E '^ +hazard +ring_clk +u_ring_if.u_response_sync.stage_2 ' $(BAD)/reset_crossings/report.txt
+	@mkdir -p $(BAD_CROSSINGS)
+	$(PYTHON) tests/cases/checks/damage_rtl.py rtl $(BAD_CROSSINGS)/rtl
+	@$(call reset_crossings_netlist,$(addprefix $(BAD_CROSSINGS)/,$(call design_files,l0tp_top)),$(BAD_CROSSINGS)/l0tp_top.json)
+	@if $(PYTHON) scripts/reset_crossings.py $(BAD_CROSSINGS)/l0tp_top.json $(RESET_CROSSINGS_OPTIONS) \
+	  > $(BAD_CROSSINGS)/report.txt; then \
+	  cat $(BAD_CROSSINGS)/report.txt; echo "the reset crossing check passed a damaged RTL"; exit 1; fi
+	grep -E '^ +hazard +clk +u_ring_if.u_request_sync.stage_2 ' $(BAD_CROSSINGS)/report.txt
+	grep -E '^ +hazard +ring_clk +u_ring_if.u_response_sync.stage_2 ' $(BAD_CROSSINGS)/report.txt
 	@echo "the reset crossing check failed the damaged RTL, as it must"
 
 checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-shift-fails check-equiv-fails eco-checks-fail \
