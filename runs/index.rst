@@ -521,3 +521,13 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 
      - 
      - the layouts of the fresh-clone run of 8467619
+   * - Reset domain crossings of the top's RTL, before and after the ring interface's reset mend
+       (``l0tp_top_reset_crossings.rst``)
+     - l0tp_top
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27 hazards, then none
