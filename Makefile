@@ -750,7 +750,7 @@ checks-fail: check-scripts-fail check-flat-fails check-xprop-fails check-scan-sh
 # check passes, and the verdicts file lists each step.
 SIGNOFF_LEVELS := mask_eval l0tp_top mask_eval_eco l0tp_top_eco
 SIGNOFF_CHECKS := mask_eval-check-floorplan l0tp_top-check-floorplan check-flat-timing check-clock-tree \
-  check-port-budgets check-layers check-ir-split check-xprop check-scan-shift check-equiv unit \
+  check-port-budgets check-layers check-ir-split check-xprop check-reset-crossings check-scan-shift check-equiv unit \
   check-abstract-release eco-unit eco-views eco-changes eco-check-equiv eco-check-scan-shift eco-checks-flat
 VERDICTS := $(BUILD)/signoff/verdicts.txt
 signed_off = $(PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
