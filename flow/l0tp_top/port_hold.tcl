@@ -73,6 +73,12 @@ set block [ord::get_db_block]
 set port_hold_margin 0.10
 set port_setup_margin 0.20
 
+# The repair rounds on the routed layout aim 0.05 ns above the routing
+# stage's setup margin. Sign-off read the loop from the reference queue
+# through the ingress units and back 0.1 ns worse than the flow's extraction
+# did, with about 10% more capacitance on the clock nets.
+set port_setup_margin_routed 0.30
+
 # Extract the routes as sign-off does
 # The slow scenes take the kit's max rules and the fast ones its min rules.
 proc extract_routes {name} {
@@ -118,6 +124,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "port_hold: $fill_count fill cells taken out"
+
+# Repair what the routing stage's rounds left
+# Those rounds can end short of their setup margin or with pins over the
+# slew limit. More rounds on the routed layout, each extracted and routed
+# again, aim at this stage's routed setup margin and the routed slew limit. Hold aims at this stage's margin, so that the partition
+# inputs alone get more delay below.
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $routed_slew_limit [current_design]
+}
+set_mode func
+repair_on_extracted_routes $rc_rules(max) $port_setup_margin_routed $port_hold_margin $routed_slew_margin
+foreach mode {func shift} {
+  read_sdc -mode $mode constraints/l0tp_top.$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
 
 # Record the routed cells and hold them in place
 set routed [dict create]
