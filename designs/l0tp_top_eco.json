@@ -74,7 +74,7 @@
    "+test=masks +cases=build/eco/src/tests/cases",
    "+test=errors +cases=build/eco/src/tests/cases",
    "+test=overflow +cases=build/eco/src/tests/cases",
-   "+test=refchange +cases=build/eco/src/tests/cases",
+   "+test=refchange +case=refchange,refswitch +cases=build/eco/src/tests/cases",
    "+test=scrub +cases=build/eco/src/tests/cases",
    "+test=chunks +cases=build/eco/src/tests/cases",
    "+test=ring +cases=build/eco/src/tests/cases",

@@ -63,7 +63,7 @@
    "+test=masks",
    "+test=errors",
    "+test=overflow",
-   "+test=refchange",
+   "+test=refchange +case=refchange,refswitch",
    "+test=scrub",
    "+test=chunks",
    "+test=ring",
