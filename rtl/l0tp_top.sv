@@ -99,6 +99,7 @@ module l0tp_top
   logic [FRAME_W-1:0]                   start_frame;
   logic [1:0]                           slot_free;
   logic [1:0]                           slot_frame_bit;
+  logic                                 newest_slot;
   logic [1:0]                           slot_enable;
   logic [1:0][DET_W-1:0]                slot_ref_det;
   logic [1:0]                           slot_ref_closed;
@@ -221,6 +222,7 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
+    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -261,6 +263,7 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
+    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -301,6 +304,7 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
+    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -341,6 +345,7 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
+    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -381,6 +386,7 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
+    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -421,6 +427,7 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
+    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -461,6 +468,7 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
+    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -501,6 +509,7 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
+    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -544,6 +553,7 @@ module l0tp_top
     .start_frame      (start_frame),
     .slot_free        (slot_free),
     .slot_frame_bit   (slot_frame_bit),
+    .newest_slot      (newest_slot),
     .slot_enable      (slot_enable),
     .slot_ref_det     (slot_ref_det),
     .slot_ref_closed  (slot_ref_closed),
