@@ -27,7 +27,6 @@ module frame_ctrl
   output logic [FRAME_W-1:0]               start_frame,
   output logic [1:0]                       slot_free,
   output logic [1:0]                       slot_frame_bit,
-  output logic                             newest_slot,
   output logic [1:0]                       slot_enable,
   output logic [1:0][DET_W-1:0]            slot_ref_det,
   output logic [1:0]                       slot_ref_closed,
@@ -214,7 +213,6 @@ module frame_ctrl
   assign started = started_q;
   assign start_frame = max_frame_q;
   assign slot_free = ~owned_q;
-  assign newest_slot = newest_q[0];
   assign slot_enable = enable_q;
   assign slot_ref_det = ref_det_q;
   assign slot_ref_closed = ref_closed_q;

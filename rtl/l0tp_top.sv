@@ -99,7 +99,6 @@ module l0tp_top
   logic [FRAME_W-1:0]                   start_frame;
   logic [1:0]                           slot_free;
   logic [1:0]                           slot_frame_bit;
-  logic                                 newest_slot;
   logic [1:0]                           slot_enable;
   logic [1:0][DET_W-1:0]                slot_ref_det;
   logic [1:0]                           slot_ref_closed;
@@ -222,7 +221,6 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
-    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -263,7 +261,6 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
-    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -304,7 +301,6 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
-    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -345,7 +341,6 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
-    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -386,7 +381,6 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
-    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -427,7 +421,6 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
-    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -468,7 +461,6 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
-    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -509,7 +501,6 @@ module l0tp_top
     .start_frame        (start_frame),
     .slot_free          (slot_free),
     .slot_frame_bit     (slot_frame_bit),
-    .newest_slot        (newest_slot),
     .slot_enable        (slot_enable),
     .slot_ref_det       (slot_ref_det),
     .slot_ref_closed    (slot_ref_closed),
@@ -553,7 +544,6 @@ module l0tp_top
     .start_frame      (start_frame),
     .slot_free        (slot_free),
     .slot_frame_bit   (slot_frame_bit),
-    .newest_slot      (newest_slot),
     .slot_enable      (slot_enable),
     .slot_ref_det     (slot_ref_det),
     .slot_ref_closed  (slot_ref_closed),

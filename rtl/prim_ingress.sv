@@ -27,7 +27,6 @@ module prim_ingress
   input  logic [FRAME_W-1:0]       start_frame,
   input  logic [1:0]               slot_free,
   input  logic [1:0]               slot_frame_bit,
-  input  logic                     newest_slot,
   input  logic [1:0]               slot_enable,
   input  logic [1:0][DET_W-1:0]    slot_ref_det,
   input  logic [1:0]               slot_ref_closed,
@@ -234,11 +233,12 @@ module prim_ingress
   // A new reference stream waits until the previous frame's reference stream
   // has closed it, so the queue has one writer at a time. Only the previous
   // frame counts: when the other slot holds the next frame, this stream is the
-  // old reference stream and must not wait for the new one. Slots are claimed
-  // in frame order, so the other slot holds the previous frame exactly when
-  // this frame's slot is free or was claimed last.
+  // old reference stream and must not wait for the new one.
+  logic [1:0]            previous_low;
+
+  assign previous_low = admit_low[1:0] - 2'd1;
   assign ref_wait = is_ref & !slot_free[other] & !slot_ref_closed[other] & (slot_ref_det[other] != DETECTOR) &
-                    (slot_free[slot] | (newest_slot == slot));
+                    (slot_frame_bit[other] == previous_low[1]);
   assign grant = admit_try & slot_ok & !ref_wait;
 
   // queue back-pressure
@@ -746,10 +746,5 @@ module prim_ingress
 
   // the final word of a packet never meets a fold write
   assert property (@(posedge clk) disable iff (!rst_n) !$past(1'b1) || !(flush_q & fold_write));
-
-  // a header that may be admitted beside a held other slot finds the previous
-  // frame there exactly when its own slot is free or newest
-  assert property (@(posedge clk) disable iff (!rst_n) !$past(1'b1) || !(admit_try & slot_ok & !slot_free[other]) ||
-                   ((slot_free[slot] | (newest_slot == slot)) == (slot_frame_bit[other] == (admit_low[1] ~^ admit_low[0]))));
 
 endmodule
