@@ -163,7 +163,8 @@ detailed_placement
 # held while the trunk is built, which the tree builder then balances with
 # the time behind each tap. Nets above the leaves may use met5.
 clock_tree_synthesis -clk_nets [concat $tap_nets ring_clk] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance \
+  -sink_clustering_size $clock_sink_cluster
 set strip_cells {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} {

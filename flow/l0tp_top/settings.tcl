@@ -85,6 +85,13 @@ set clock_buffer_distance 450
 set clock_strip_min_sinks 50
 set partition_clock_delay_cell sky130_fd_sc_hd__clkbuf_8
 
+# Registers under each leaf buffer of the strip trees
+# Left to itself, the tree builder put 5 to 8 registers under most leaves of
+# two strips once the admission logic changed, where it had put about 20 to
+# 26: 429 more clock cells for the same sinks. This is the size of the
+# earlier tree's clusters.
+set clock_sink_cluster 24
+
 # Clock balance on the global routes
 # Once routed, each strip's registers arrive later than the tree builder
 # priced them, by a different amount in each strip: in release 1.2 the
