@@ -20,6 +20,10 @@
 # shift budget, and setup is repaired first by cell sizes alone, so that
 # the scan outputs and any other end within the release's 0.20 ns keep it.
 #
+# Ahead of that, more repair rounds on the routed layout take up what the
+# routing stage's rounds left (setup short of its margin, pins over the slew
+# limit), and buffers that only repeat the buffer beside them are taken out.
+#
 # Every other cell stays where it stands; the new and resized cells are
 # legalized in the gaps that the fill leaves, and only their nets are
 # routed again. (Document: Partition port budgets, sections Hold-budgeted
@@ -150,10 +154,36 @@ foreach inst [$block getInsts] {
 }
 puts "port_hold: [dict size $routed] routed cells"
 
-# Repair setup by sizes, then hold, on the extracted routes
+# Take out buffers that only repeat the buffer beside them
+# The driver of each takes the larger of the two sizes, so that it drives
+# the buffer's loads as the pair did. The drivers count as changed below, and
+# their nets are routed again.
 global_route -start_incremental
+set repeat_drivers {}
+set pairs [repeated_buffers]
+foreach pair $pairs {
+  lassign $pair buffer_name driver_name
+  set buffer [$block findInst $buffer_name]
+  set driver [$block findInst $driver_name]
+  dict unset routed $buffer
+  lappend repeat_drivers $driver_name
+  regexp {_(\d+)$} [[$buffer getMaster] getName] -> buffer_size
+  if {$driver ne "NULL" && [regexp {_(\d+)$} [[$driver getMaster] getName] -> driver_size] && $buffer_size > $driver_size} {
+    replace_cell $driver_name [[$buffer getMaster] getName]
+  }
+}
+if {[llength $pairs] > 0} {
+  remove_buffers {*}[get_cells [lmap pair $pairs {lindex $pair 0}]]
+}
+
+# Repair setup by sizes, then hold, on the extracted routes
 repair_timing -setup -setup_margin $port_setup_margin -sequence size
 repair_timing -hold -hold_margin $port_hold_margin -setup_margin $port_setup_margin
+
+# Size up the drivers of nets over the routed slew limit
+# Neither repair above buffers for slew, and a new hold cell or a joined net
+# can pass the limit.
+size_drivers_for_slew $routed_slew_limit 3 ""
 
 # Legalize the new cells alone
 set changed {}
@@ -176,6 +206,12 @@ dict for {inst record} $routed {
 check_placement -verbose
 
 # Drop the wires of every net that a changed cell touches
+foreach name $repeat_drivers {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && $inst ni $changed} {
+    lappend changed $inst
+  }
+}
 set cleared 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

@@ -5,6 +5,8 @@
 # nor4_1 or an a22oi_1 passes 0.5 ns of slew on a few femtofarads. The slew
 # repair buffers such a net where the next size of its driver meets the limit
 # without a further cell, so the drivers are sized first, a size a round.
+# With an empty estimate the session's parasitics stand, such as those of
+# extracted routes.
 proc size_drivers_for_slew {aim rounds {estimate -placement}} {
   set block [ord::get_db_block]
   set sizes [dict create]
@@ -14,7 +16,9 @@ proc size_drivers_for_slew {aim rounds {estimate -placement}} {
     }
   }
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics $estimate
+    if {$estimate ne ""} {
+      estimate_parasitics $estimate
+    }
     set resized 0
     foreach pin [get_pins -hierarchical -filter "direction == output" *] {
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -334,4 +338,42 @@ proc obstruct_hidden_contacts {masters layer_name box} {
   }
   puts "route: [llength $made] obstructions on $layer_name over the contacts of [join $masters {, }]"
   return $made
+}
+
+# Buffers that only repeat the buffer beside them
+# Each repair puts buffers in front of earlier ones, whose only load some of
+# them then are. Such a pair drives like one cell, so the second buffer can
+# go, and the repairs after it size or buffer again where a net still needs
+# it. Clock, hold, port and memory pin cells are kept, being dont_touch or of
+# other masters. Returns the names of each such buffer and of its driver.
+proc repeated_buffers {} {
+  set block [ord::get_db_block]
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set pairs {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} continue
+    foreach iterm [$input getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$driver getMaster] getName]]} continue
+      set distance [expr {abs([[$driver getBBox] xCenter] - [[$inst getBBox] xCenter]) \
+        + abs([[$driver getBBox] yCenter] - [[$inst getBBox] yCenter])}]
+      if {$distance < $reach} {
+        lappend pairs [list [$inst getName] [$driver getName]]
+      }
+    }
+  }
+  puts "repair: [llength $pairs] buffers that only repeat the buffer beside them"
+  return $pairs
+}
+
+# Take out the repeated buffers before a global route
+proc remove_repeated_buffers {} {
+  set pairs [repeated_buffers]
+  if {[llength $pairs] > 0} {
+    remove_buffers {*}[get_cells [lmap pair $pairs {lindex $pair 0}]]
+    detailed_placement
+  }
 }

@@ -51,35 +51,6 @@ set_opt_config -copy_registers off
 set_placement_padding -masters $padded_cells -left 1 -right 1
 set block [ord::get_db_block]
 
-# Take out buffers that only repeat the buffer beside them
-# Each repair puts buffers in front of earlier ones, whose only load some of
-# them then are. Such a pair drives like one cell, so the second buffer goes
-# before each global route, and the repairs on the routes size or buffer
-# again where a net still needs it. Clock, hold, port and memory pin cells
-# are kept, being dont_touch or of other masters.
-proc remove_repeated_buffers {} {
-  set block [ord::get_db_block]
-  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
-  set repeated {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
-    set input [[$inst findITerm A] getNet]
-    if {$input eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} continue
-    foreach iterm [$input getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$driver getMaster] getName]]} continue
-      set distance [expr {abs([[$driver getBBox] xCenter] - [[$inst getBBox] xCenter]) \
-        + abs([[$driver getBBox] yCenter] - [[$inst getBBox] yCenter])}]
-      if {$distance < $reach} { lappend repeated [$inst getName] }
-    }
-  }
-  puts "route: [llength $repeated] buffers that only repeat the buffer beside them"
-  if {[llength $repeated] > 0} {
-    remove_buffers {*}[get_cells $repeated]
-    detailed_placement
-  }
-}
 remove_repeated_buffers
 
 # Keep signals on met1 to met4
