@@ -299,8 +299,9 @@ Clock trees
 - The sinks are sorted into vertical strips free of macros, found from the macro columns: the ingress strip, the two column
   channels, the builder channel and the resolver strip. A sink above a macro column, in a row gap or a margin, joins the nearer
   strip, and a strip with fewer than 50 sinks gives them to the nearest strip with more. Each strip gets a tap buffer in the
-  lower row gap, and a tree of its own below the tap. Clock buffers stand at most 450 um apart, and the tree aims at 0.15 ns
-  of slew at the register pins at the slow corner, which keeps them under 150 ps at the typical one.
+  lower row gap, and a tree of its own below the tap. Clock buffers stand at most 450 um apart, each leaf buffer drives at
+  most 24 registers, and the tree aims at 0.15 ns of slew at the register pins at the slow corner, which keeps them under
+  150 ps at the typical one.
 - The trunk from the clock pin to the taps is built next, with the strip trees held, and the tree builder balances it with the
   time behind each tap. The taps all sit in the lower row gap, so the trunk runs along the gap and is routed as it was priced.
   Its nets above the leaves may use met5.
@@ -374,8 +375,10 @@ and ``rst_n`` reached ``u_mask_eval_3`` only 0.037 ns after that arrival. The st
 views, in which each input's hold time stands at its min budget plus 0.10 ns (``scan_in`` included, which the views otherwise
 leave without an arc), and in shift mode's slow scene a copy in which the partitions' ``scan_out`` leaves at its shift budget
 (section *Shift-budgeted view* there), extracts the routes with the max and min rules as sign-off does, takes out the fill,
-repairs setup by cell sizes alone with the release's margin of 0.20 ns, then hold with the top's general margin of 0.10 ns,
-which every other end already keeps, legalizes the new and resized cells alone with every other routed cell locked, and
+runs the repair on the extraction again at 0.30 ns of setup and the routed slew limit, takes out buffers that only repeat the
+buffer beside them (the driver taking the larger size), repairs setup by cell sizes alone with the release's margin of
+0.20 ns, then hold with the top's general margin of 0.10 ns, which every other end already keeps, sizes up the drivers of
+any net over the routed slew limit, legalizes the new and resized cells alone with every other routed cell locked, and
 routes only their nets, with the same mcon obstructions. It then checks the antennas and the routes, fills the rows again and
 reports each input's hold and each scan output's setup on those views. The figures of its runs stand in *Top level: partition
 inputs on the min side*.

@@ -531,3 +531,49 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 
      - 
      - 27 hazards, then none
+   * - Three faults of the top's RTL: tests on the RTL of 8b149f5 and on the mended RTL (``l0tp_top_rtl_faults.rst``)
+     - l0tp_top
+     - RTL, bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - refswitch hangs, then passes; 210 input stall cycles on the workload at the required rate, then 0
+   * - Top of the mended RTL with the flow of release 1.2 (``l0tp_top_rtl_faults.rst``)
+     - l0tp_top
+     - GDS, sign-off slack and electrical
+     - +0.047
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - 17 pins over the slew limit; 1,009 clock cells
+   * - Port-hold stage with more routed repair rounds (commit b5ec87d, ``l0tp_top_rtl_faults.rst``)
+     - l0tp_top
+     - GDS, sign-off slack and electrical
+     - +0.206
+     - 0
+     - +0.146
+     - 0
+     - 0
+     - 42,874 cells; 1,009 clock cells; no pin over its limits
+   * - Strip trees with up to 24 registers a leaf (commit 186cc61, ``l0tp_top_rtl_faults.rst``)
+     - l0tp_top
+     - GDS, sign-off slack, electrical, clocks, placement
+     - +0.247
+     - 0
+     - +0.152
+     - 0
+     - 0
+     - 42,187 cells, 550 clock cells; skew 0.272 ns at the top's registers
+   * - Release 1.2 top of the mended RTL, repeated buffers out in the port-hold stage (commit 4e3bca9,
+       ``l0tp_top_rtl_faults.rst``)
+     - l0tp_top, and the ECO
+     - GDS, whole sign-off of all four with ``--record``, PASS (28, 29, 30, 30 passed), every project and ECO check
+     - +0.242
+     - 0
+     - +0.152
+     - 0
+     - 0
+     - 42,173 cells (11,109 added); own power 62.86 mW; flat skew 0.373 ns (ECO: 0.426 ns)
