@@ -1,13 +1,14 @@
 Release 1.2
 ===========
 
-Release 1.2 of Kajaani-L0TP is commit RELEASE_COMMIT: release 1.1 with the top laid out again to take out the repeaters
+Release 1.2 of Kajaani-L0TP is commit f875d74: release 1.1 with the top laid out again to take out the repeaters
 that serve nothing, with its clock balanced on the global routes, with a stage on the routed layout that holds the partitions'
 inputs above their min budgets and their scan outputs inside their shift budget, and with three faults of the top's RTL
 mended and the top laid out once more (*Top level: three RTL faults and the new layout*). The top's layout is the one that
 ``make`` builds from commit 4e3bca9; the commits after it change documents, records and the goals' bounds only. All four
-configurations reach ``SIGNOFF PASS`` in whole runs with ``--record`` on those layouts, and every project check passes. No
-``make signoff`` from a fresh clone and no ``signoff run --release`` was made of this record. Every target of the release is
+configurations reach ``SIGNOFF PASS`` in whole runs with ``--record`` on those layouts, and every project check passes, also
+in ``make signoff`` from a clone of f875d74 (*Sign-off from a fresh clone*). No ``signoff run --release`` was made of this
+record. Every target of the release is
 met for the frozen design and with the ECO partition, except three aims that the fourth record met and the layout of the
 mended RTL does not (*What stays open*).
 
@@ -181,7 +182,7 @@ What stays open
   and 332 reference primitives stalls 42 cycles.
 - Reset domain crossings are judged by a structural check of the RTL and by the simulations only; glitches through
   reconvergent logic, the order of releases and reset lengths are not checked.
-- No ``make signoff`` from a fresh clone and no ``signoff run --release`` was made of this record.
+- No ``signoff run --release`` was made of this record.
 - The scan outputs are held to their shift budget only from the routed layout on, by sizes; placement, tree and routing read
   no shift-mode budget, so a different layout could come to that stage with more to mend than sizes can give.
 - The budgeted view of placement, tree and routing has its raised clock-to-output delays multiplied by the top's late derate

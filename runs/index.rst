@@ -577,3 +577,12 @@ capacity. The records beside this table give the paths, the causes and the fixes
      - 0
      - 0
      - 42,173 cells (11,109 added); own power 62.86 mW; flat skew 0.373 ns (ECO: 0.426 ns)
+   * - ``make signoff`` from a clone of f875d74, release 1.2 of the mended RTL (``signoff_fresh_clone.rst``)
+     - both, and the ECO
+     - all four configurations PASS (29, 31, 30, 31 passed); every check passes (19 of 19); 60 min (72 with the first build)
+     - +0.200 (flat)
+     - 0
+     - +0.152 (flat)
+     - 0
+     - 0
+     - 42,173 cells at the top; DEFs the same as the recorded ones

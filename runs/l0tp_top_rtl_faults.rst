@@ -181,8 +181,9 @@ of ``mask_eval_eco`` was started without its synthesized netlist built and faile
 it passed once ``make eco-mask_eval-synth`` had built it. The project's checks (``make checks``, the floorplan checks, ``make
 unit``, ``make check-abstract-release`` and the ECO's checks) all pass.
 
-Not checked for this record: ``make signoff`` from a fresh clone, ``signoff run --release``, and ``make checks-fail`` (run for
-the reset crossing check alone, *Top level: reset domain crossings of the ring interface*).
+``make checks-fail`` passes: every project check, the reset crossing check included, fails its damaged input. ``make signoff``
+from a clone of f875d74 passes on all four configurations and every check (*Sign-off from a fresh clone*). ``signoff run
+--release`` was not run for this record.
 
 Power
 -----

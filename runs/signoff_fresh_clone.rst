@@ -1,6 +1,43 @@
 Sign-off from a fresh clone
 ===========================
 
+Clone of f875d74 (release 1.2, the mended RTL)
+----------------------------------------------
+
+A clone of commit f875d74 was made with ``build/`` a link to an empty folder, and ``make l0tp_top-gds`` built the partition and
+the top from synthesis to GDS in it with the default thread count (about 12 min). Every DEF of the top, from the floorplan to
+the final layout, and the partition's final DEF were the same, byte for byte, as the working tree's, which were built with
+eight threads and judged by its sign-off runs with ``--record``. ``make SIGNOFF_JOBS=6 signoff`` then ran in it with no other
+sign-off run on the machine, built the ECO (its partition's DEF again the same as the working tree's), and ended after 60
+minutes with ``build/signoff/verdicts.txt`` reading::
+
+  mask_eval: SIGNOFF PASS
+  l0tp_top: SIGNOFF PASS
+  mask_eval_eco: SIGNOFF PASS
+  l0tp_top_eco: SIGNOFF PASS
+  mask_eval-check-floorplan: pass
+  l0tp_top-check-floorplan: pass
+  check-flat-timing: pass
+  check-clock-tree: pass
+  check-port-budgets: pass
+  check-layers: pass
+  check-ir-split: pass
+  check-xprop: pass
+  check-reset-crossings: pass
+  check-scan-shift: pass
+  check-equiv: pass
+  unit: pass
+  check-abstract-release: pass
+  eco-unit: pass
+  eco-views: pass
+  eco-changes: pass
+  eco-check-equiv: pass
+  eco-check-scan-shift: pass
+  eco-checks-flat: pass
+
+The four runs passed 29, 31, 30 and 31 items, each with its record check within 2% of ``runs/signoff.csv`` and the top's goals
+7 of 7. No ``signoff run --release`` was made of this record.
+
 Clone of 8467619 (release 1.2, scan outputs held to their shift budget)
 -------------------------------------------------------------------------
 
